@@ -7,6 +7,7 @@
     "rtl/tmn_delay.sv",
     "rtl/tmn_booth_rows.sv",
     "rtl/tmn_csa_tree.sv",
+    "rtl/tmn_prefix_add.sv",
     "rtl/tmn_logcode.sv",
     "rtl/tmn_divider.sv",
     "rtl/tmn_lin.sv",

@@ -88,7 +88,15 @@ module tmn_apply (
   for (genvar component = 0; component < 3; component++) begin : g_sum
     logic [WIDTH-1:0] total;
 
-    assign total = partial_q[component][0] + partial_q[component][1];
+    tmn_prefix_add #(
+      .WIDTH (WIDTH)
+    ) u_add (
+      .a         (partial_q[component][0]),
+      .b         (partial_q[component][1]),
+      .carry_in  (1'b0),
+      .sum       (total),
+      .carry_out ()
+    );
 
     always_ff @(posedge clk) begin
       shifted_q[component] <= total[WIDTH-1:12];

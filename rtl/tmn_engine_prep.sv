@@ -138,12 +138,55 @@ module tmn_engine_prep
     count <= (total[37:32] != 6'd0) ? 32'hffff_ffff : total[31:0];
   end
 
-  always_ff @(posedge clk) begin
-    limit_low <= ratio * count[15:0];
-    limit_high <= ratio * count[31:16];
+  // Each half product is seven shifted rows, a carry-save tree and a prefix adder.
+  for (genvar h = 0; h < 2; h++) begin : g_limit
+    logic [6:0][22:0] rows;
+    logic [1:0][22:0] pair;
+    logic [22:0]      half;
+
+    for (genvar k = 0; k < 7; k++) begin : g_row
+      assign rows[k] = {23{ratio[k]}} & (23'(count[16*h +: 16]) << k);
+    end
+
+    tmn_csa_tree #(
+      .ROWS    (7),
+      .WIDTH   (23),
+      .OUTPUTS (2)
+    ) u_tree (
+      .rows    (rows),
+      .reduced (pair)
+    );
+
+    tmn_prefix_add #(
+      .WIDTH (23)
+    ) u_add (
+      .a         (pair[0]),
+      .b         (pair[1]),
+      .carry_in  (1'b0),
+      .sum       (half),
+      .carry_out ()
+    );
+
+    always_ff @(posedge clk) begin
+      if (h == 0) begin
+        limit_low <= half;
+      end else begin
+        limit_high <= half;
+      end
+    end
   end
 
-  assign limit_product = {limit_high, 16'd0} + {16'd0, limit_low};
+  tmn_prefix_add #(
+    .WIDTH (23)
+  ) u_limit_add (
+    .a         (limit_high),
+    .b         ({16'd0, limit_low[22:16]}),
+    .carry_in  (1'b0),
+    .sum       (limit_product[38:16]),
+    .carry_out ()
+  );
+
+  assign limit_product[15:0] = limit_low[15:0];
 
   always_ff @(posedge clk) begin
     limit <= limit_product[38:6];

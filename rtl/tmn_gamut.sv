@@ -1,9 +1,9 @@
 // Gamut matrix from the window's source primaries to the wall's primaries.
 // Each output row sums its three Booth products and the rounding constant in
-// one carry-save tree, which is cut at three rows to fit the clock. The final
-// add is split at bit 21 over the second and third stages, and the third also
-// saturates. There is no clamp at 0 or at full scale, so colours outside the
-// wall's gamut reach the soft clip intact.
+// one carry-save tree, cut after four levels (six rows) and again at two rows.
+// The final add is split at bit 21 over the third and fourth stages, and the
+// fourth also saturates. There is no clamp at 0 or at full scale, so colours
+// outside the wall's gamut reach the soft clip intact.
 module tmn_gamut (
   input  logic                   clk,
   input  logic [2:0][23:0]       lin,
@@ -14,10 +14,12 @@ module tmn_gamut (
   localparam int WIDTH = 42;
   localparam int ROWS = 3 * 9 + 1;
 
-  logic [2:0][2:0][WIDTH-1:0] partial;
-  logic [2:0][2:0][WIDTH-1:0] partial_q;
+  localparam int CUT = 6;
 
-  // Products and first carry-save levels
+  logic [2:0][CUT-1:0][WIDTH-1:0] partial;
+  logic [2:0][CUT-1:0][WIDTH-1:0] partial_q;
+
+  // Products and the first four carry-save levels
   for (genvar row = 0; row < 3; row++) begin : g_product
     logic [2:0][8:0][WIDTH-1:0] products;
     logic [ROWS-1:0][WIDTH-1:0] addends;
@@ -48,7 +50,7 @@ module tmn_gamut (
     tmn_csa_tree #(
       .ROWS    (ROWS),
       .WIDTH   (WIDTH),
-      .OUTPUTS (3)
+      .OUTPUTS (CUT)
     ) u_tree (
       .rows    (addends),
       .reduced (partial[row])
@@ -59,16 +61,14 @@ module tmn_gamut (
     partial_q <= partial;
   end
 
-  // Last carry-save level and low half of the final add
-  logic [2:0][8:0]         low_q;
-  logic [2:0][1:0][20:0]   high_q;
+  // Last three carry-save levels
+  logic [2:0][1:0][WIDTH-1:0] pair_q;
 
-  for (genvar row = 0; row < 3; row++) begin : g_low
+  for (genvar row = 0; row < 3; row++) begin : g_pair
     logic [1:0][WIDTH-1:0] pair;
-    logic [21:0]           low;
 
     tmn_csa_tree #(
-      .ROWS    (3),
+      .ROWS    (CUT),
       .WIDTH   (WIDTH),
       .OUTPUTS (2)
     ) u_tree (
@@ -76,12 +76,32 @@ module tmn_gamut (
       .reduced (pair)
     );
 
-    assign low = 22'(pair[0][20:0]) + 22'(pair[1][20:0]);
+    always_ff @(posedge clk) begin
+      pair_q[row] <= pair;
+    end
+  end
+
+  // Low half of the final add
+  logic [2:0][8:0]         low_q;
+  logic [2:0][1:0][20:0]   high_q;
+
+  for (genvar row = 0; row < 3; row++) begin : g_low
+    logic [21:0] low;
+
+    tmn_prefix_add #(
+      .WIDTH (21)
+    ) u_add (
+      .a         (pair_q[row][0][20:0]),
+      .b         (pair_q[row][1][20:0]),
+      .carry_in  (1'b0),
+      .sum       (low[20:0]),
+      .carry_out (low[21])
+    );
 
     always_ff @(posedge clk) begin
       low_q[row] <= low[21:13];
-      high_q[row][0] <= pair[0][WIDTH-1:21];
-      high_q[row][1] <= pair[1][WIDTH-1:21];
+      high_q[row][0] <= pair_q[row][0][WIDTH-1:21];
+      high_q[row][1] <= pair_q[row][1][WIDTH-1:21];
     end
   end
 
@@ -92,7 +112,15 @@ module tmn_gamut (
     logic [20:0] high;
     logic [28:0] shifted;
 
-    assign high = high_q[row][0] + high_q[row][1] + 21'(low_q[row][8]);
+    tmn_prefix_add #(
+      .WIDTH (21)
+    ) u_add (
+      .a         (high_q[row][0]),
+      .b         (high_q[row][1]),
+      .carry_in  (low_q[row][8]),
+      .sum       (high),
+      .carry_out ()
+    );
     assign shifted = {high, low_q[row][7:0]};
 
     always_ff @(posedge clk) begin
@@ -106,15 +134,6 @@ module tmn_gamut (
     end
   end
 
-  // Output alignment
-  logic [2:0][25:0] delay_q;
-  logic [2:0][25:0] output_q;
-
-  always_ff @(posedge clk) begin
-    delay_q <= result_q;
-    output_q <= delay_q;
-  end
-
-  assign color = output_q;
+  assign color = result_q;
 
 endmodule

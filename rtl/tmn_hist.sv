@@ -63,7 +63,6 @@ module tmn_hist (
   // update stage
   logic        update_valid;
   logic [9:0]  update_key;
-  logic        update_forward;
   logic [31:0] last_count;
   logic [31:0] next_count;
   logic        next_forward;
@@ -83,7 +82,6 @@ module tmn_hist (
 
   always_ff @(posedge clk) begin
     update_key <= key;
-    update_forward <= next_forward;
     last_count <= next_count;
   end
 
@@ -127,21 +125,29 @@ module tmn_hist (
     );
   end
 
-  // read selects, one-hot and registered with the macro read address to keep the
-  // increment loop short
-  logic [3:0] bank_select;
-  logic       low_select;
-  logic       high_select;
-  logic [1:0] next_bank;
+  // Read selects, one-hot and registered with the macro read address to keep the
+  // increment loop short. Each select is registered once for every slice of the word it
+  // steers, 16 bits a copy, so that no select net crosses the word or needs a buffer
+  // chain; the copies are kept apart from each other through synthesis.
+  localparam int SLICES = 4;
+
+  logic [SLICES-1:0][3:0] bank_select;
+  logic [SLICES-1:0]      low_select;
+  logic [SLICES-1:0]      high_select;
+  logic [SLICES-1:0]      forward_select;
+  logic [1:0]             next_bank;
 
   assign next_bank = macro_active ? macro_bank : key[9:8];
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      bank_select[b] <= (next_bank == 2'(b));
+  for (genvar s = 0; s < SLICES; s++) begin : g_select
+    (* keep *) always_ff @(posedge clk) begin
+      for (int b = 0; b < 4; b++) begin
+        bank_select[s][b] <= (next_bank == 2'(b));
+      end
+      low_select[s] <= ~next_forward & ~key[0];
+      high_select[s] <= ~next_forward & key[0];
+      forward_select[s] <= next_forward;
     end
-    low_select <= ~next_forward & ~key[0];
-    high_select <= ~next_forward & key[0];
   end
 
   // increment loop
@@ -151,13 +157,17 @@ module tmn_hist (
   always_comb begin
     read_word = '0;
     for (int b = 0; b < 4; b++) begin
-      read_word = read_word | (bank_data[b] & {64{bank_select[b]}});
+      for (int s = 0; s < SLICES; s++) begin
+        read_word[16*s +: 16] = read_word[16*s +: 16] | (bank_data[b][16*s +: 16] & {16{bank_select[s][b]}});
+      end
     end
   end
 
-  assign current_count = (read_word[31:0] & {32{low_select}})
-                       | (read_word[63:32] & {32{high_select}})
-                       | (last_count & {32{update_forward}});
+  for (genvar s = 0; s < SLICES; s++) begin : g_count
+    assign current_count[8*s +: 8] = (read_word[8*s +: 8] & {8{low_select[s]}})
+                                   | (read_word[32 + 8*s +: 8] & {8{high_select[s]}})
+                                   | (last_count[8*s +: 8] & {8{forward_select[s]}});
+  end
 
   // Saturating increment with the carries written out as nibble prefixes. The prefix
   // over the eight nibbles is a three-level tree whose nets are kept, because technology

@@ -114,7 +114,7 @@ module tmn_lane
     coef <= window_coef[coef_win];
   end
 
-  // gamut matrix, stages FRONT+5 to FRONT+9
+  // gamut matrix, stages FRONT+5 to FRONT+8
   logic [2:0][25:0] color;
 
   tmn_gamut u_gamut (
@@ -124,7 +124,7 @@ module tmn_lane
     .color (color)
   );
 
-  // luminance and log code, stages FRONT+10 to FRONT+12
+  // luminance and log code, stages FRONT+9 to FRONT+12
   logic [11:0] logcode;
 
   tmn_luma u_luma (
@@ -216,7 +216,7 @@ module tmn_lane
 
   tmn_delay #(
     .WIDTH (78),
-    .DEPTH (6)
+    .DEPTH (7)
   ) u_color (
     .clk      (clk),
     .rst_n    (rst_n),

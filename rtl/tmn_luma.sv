@@ -1,6 +1,7 @@
 // Luminance from the wall's luminance row and its log code. The three products
-// and the rounding constant share one carry-save tree, the final add and the
-// clamp to 0 and 2^25 - 1 follow, and the last stage takes the log code.
+// and the rounding constant share one carry-save tree, cut after four levels
+// (six rows) and again at two rows; the final add and the clamp to 0 and
+// 2^25 - 1 follow, and the last stage takes the log code.
 module tmn_luma (
   input  logic             clk,
   input  logic [2:0][25:0] color,
@@ -11,11 +12,15 @@ module tmn_luma (
   localparam int WIDTH = 43;
   localparam int ROWS = 3 * 9 + 1;
 
-  // Products and carry-save sum
+  localparam int CUT = 6;
+
+  // Products and the first four carry-save levels
   logic [2:0][8:0][WIDTH-1:0] products;
   logic [ROWS-1:0][WIDTH-1:0] addends;
-  logic [1:0][WIDTH-1:0]      partial;
-  logic [1:0][WIDTH-1:0]      partial_q;
+  logic [CUT-1:0][WIDTH-1:0]  partial;
+  logic [CUT-1:0][WIDTH-1:0]  partial_q;
+  logic [1:0][WIDTH-1:0]      pair;
+  logic [1:0][WIDTH-1:0]      pair_q;
 
   for (genvar column = 0; column < 3; column++) begin : g_column
     tmn_booth_rows #(
@@ -42,7 +47,7 @@ module tmn_luma (
   tmn_csa_tree #(
     .ROWS    (ROWS),
     .WIDTH   (WIDTH),
-    .OUTPUTS (2)
+    .OUTPUTS (CUT)
   ) u_tree (
     .rows    (addends),
     .reduced (partial)
@@ -52,13 +57,35 @@ module tmn_luma (
     partial_q <= partial;
   end
 
+  // Last three carry-save levels
+  tmn_csa_tree #(
+    .ROWS    (CUT),
+    .WIDTH   (WIDTH),
+    .OUTPUTS (2)
+  ) u_pair (
+    .rows    (partial_q),
+    .reduced (pair)
+  );
+
+  always_ff @(posedge clk) begin
+    pair_q <= pair;
+  end
+
   // Final add, saturation and clamp at 0
   logic [WIDTH-1:0] total;
   logic [29:0]      shifted;
   logic [24:0]      level;
   logic [24:0]      level_q;
 
-  assign total = partial_q[0] + partial_q[1];
+  tmn_prefix_add #(
+    .WIDTH (WIDTH)
+  ) u_add (
+    .a         (pair_q[0]),
+    .b         (pair_q[1]),
+    .carry_in  (1'b0),
+    .sum       (total),
+    .carry_out ()
+  );
   assign shifted = total[WIDTH-1:13];
 
   always_comb begin

@@ -21,7 +21,11 @@ module tmn_regs
   input  logic [11:2]               reg_rd_addr,
   output logic [31:0]               reg_rd_data,
 
+  input  logic                      sof_next,
+  // The copy condition itself, which only the assertion below reads.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      sof_pair,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      init_done,
   input  logic                      busy,
   input  logic                      done_pulse,
@@ -114,18 +118,28 @@ module tmn_regs
     end
   end
 
+  // The reset a core cycle late. It resets the staged set and opens the active set's
+  // gate, so that those 2,600 registers each see it from a register, with a whole cycle
+  // to spread across the strip. The shortest reset covers several clk_cfg edges, and
+  // no write reaches the staged set in the first clk_cfg cycle after a reset.
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_n;
+  end
+
   // The staged set is clocked only for a write or a reset.
   logic staged_clk;
 
   tmn_clock_gate u_staged_gate (
     .clk         (clk_cfg),
-    .enable      (reg_wr | ~rst_n),
+    .enable      (reg_wr | reset_q),
     .test_enable (scan_en),
     .gated_clk   (staged_clk)
   );
 
   always_ff @(posedge staged_clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       staged_enable <= 1'b0;
       irq_enable <= 2'b00;
       update_request <= 1'b0;
@@ -145,7 +159,7 @@ module tmn_regs
   // Byte lanes are written one by one under the strobes.
   for (genvar b = 0; b < 3; b++) begin : g_staged_level
     always_ff @(posedge staged_clk) begin
-      if (!rst_n) begin
+      if (reset_q) begin
         staged_peak[8*b +: 8] <= RESET_PEAK[8*b +: 8];
         staged_black[8*b +: 8] <= RESET_BLACK[8*b +: 8];
         staged_knee[8*b +: 8] <= RESET_KNEE[8*b +: 8];
@@ -166,7 +180,7 @@ module tmn_regs
   for (genvar c = 0; c < 3; c++) begin : g_staged_luma
     for (genvar b = 0; b < 2; b++) begin : g_byte
       always_ff @(posedge staged_clk) begin
-        if (!rst_n) begin
+        if (reset_q) begin
           staged_luma[c][8*b +: 8] <= RESET_LUMA[16*c + 8*b +: 8];
         end else if (write_luma[c] & reg_wr_strb[b]) begin
           staged_luma[c][8*b +: 8] <= reg_wr_data[8*b +: 8];
@@ -177,7 +191,7 @@ module tmn_regs
 
   for (genvar w = 0; w < WINDOWS; w++) begin : g_staged_window
     always_ff @(posedge staged_clk) begin
-      if (!rst_n) begin
+      if (reset_q) begin
         staged_tf[w] <= RESET_TF;
         staged_clip[w] <= RESET_CLIP;
         staged_tau[w] <= RESET_TAU;
@@ -197,7 +211,7 @@ module tmn_regs
     for (genvar n = 0; n < 9; n++) begin : g_coef
       for (genvar b = 0; b < 2; b++) begin : g_byte
         always_ff @(posedge staged_clk) begin
-          if (!rst_n) begin
+          if (reset_q) begin
             staged_coef[w][n][8*b +: 8] <= RESET_COEF[16*n + 8*b +: 8];
           end else if (write_coef[w][n] & reg_wr_strb[b]) begin
             staged_coef[w][n][8*b +: 8] <= reg_wr_data[8*b +: 8];
@@ -217,23 +231,57 @@ module tmn_regs
     assign staged_window[w] = {staged_tf[w], staged_clip[w], staged_tau[w], staged_coef[w]};
   end
 
-  // active set, clocked only for a copy or a reset
+  // Active set, clocked only for a copy or a reset. The copy happens at the edge after
+  // a sof pair in stage 0 while an update is pending. The gate's enable comes straight
+  // from registers beside it: copy_q is that condition formed a cycle ahead, from the
+  // pixel ports (which load stage 0) and from the next values of the request and its
+  // acknowledge, and reset_q is the reset a cycle late.
   logic copy;
+  logic copy_next;
+  logic copy_q;
+  logic request_next;
+  logic ack_next;
   logic active_clk;
 
-  assign copy = sof_pair & update_pending;
+  always_comb begin
+    request_next = update_request;
+    if (cfg_enable) begin
+      if (reset_q) begin
+        request_next = 1'b0;
+      end else if (reg_wr & write_ctrl & reg_wr_strb[0] & reg_wr_data[1] & ~update_pending) begin
+        request_next = ~update_request;
+      end
+    end
+  end
+
+  assign ack_next = (copy_q | reset_q) ? update_request : update_ack;
+  assign copy_next = rst_n & sof_next & (request_next ^ ack_next);
+
+  always_ff @(posedge clk) begin
+    copy_q <= copy_next;
+  end
+
+  assign copy = copy_q;
 
   tmn_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (copy | ~rst_n),
+    .enable      (copy_q | reset_q),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
 
+  // copy_q is the copy condition of the cycle, sof_pair & update_pending, out of reset.
+  always @(posedge clk) begin
+    if (rst_n && !reset_q) begin
+      assert (copy_q == (sof_pair & update_pending));
+    end
+  end
+
   // The gate opens only for a copy or a reset, so these registers need no
-  // enable. They have no reset either: the gate stays open while rst_n is low
-  // and they load the staged set, which is reset on clk_cfg well before the
-  // shortest reset ends.
+  // enable. They have no reset either: the gate stays open from the cycle after
+  // rst_n falls to the cycle after it rises, and they load the staged set, which
+  // is reset on clk_cfg well before the shortest reset ends and not written in
+  // the first cycle after it.
   always_ff @(posedge active_clk) begin
     win_cfg <= staged_window;
     global_cfg <= staged_global;
@@ -285,45 +333,59 @@ module tmn_regs
     end
   end
 
-  // read mux
+  // Read mux. CTRL, STATUS and IRQ_STATUS carry flags launched on clk, which have one
+  // core cycle to the clk_cfg edge that takes the read data. Their words therefore join
+  // the mux at its last level, behind selects decoded from the registered address, and
+  // every other word, on clk_cfg alone, goes through the rest of the mux first.
   logic       read_global;
   logic       read_window;
   logic [3:0] read_index;
   logic [8:0][15:0] read_coef;
+  logic       read_ctrl;
+  logic       read_status;
+  logic       read_irq_status;
+  logic [31:0] core_word;
+  logic [31:0] cfg_word;
 
   assign read_global = reg_rd_addr[11:6] == 6'd0;
   assign read_window = (reg_rd_addr[11:6] >= BLOCK_WINDOW) & (reg_rd_addr[11:6] < BLOCK_WINDOW + 6'(WINDOWS));
   assign read_index = 4'(reg_rd_addr[11:6] - BLOCK_WINDOW);
   assign read_coef = staged_coef[read_index];
+  assign read_ctrl = read_global & (reg_rd_addr[5:2] == WORD_CTRL);
+  assign read_status = read_global & (reg_rd_addr[5:2] == WORD_STATUS);
+  assign read_irq_status = read_global & (reg_rd_addr[5:2] == WORD_IRQ_STATUS);
+
+  assign core_word = ({30'd0, update_pending, staged_enable} & {32{read_ctrl}})
+                   | ({frames, 13'd0, overrun_flag, busy, init_done} & {32{read_status}})
+                   | ({30'd0, irq_status} & {32{read_irq_status}});
 
   always_comb begin
-    reg_rd_data = 32'd0;
+    cfg_word = 32'd0;
     if (read_global) begin
       case (reg_rd_addr[5:2])
-        WORD_ID:          reg_rd_data = ID_VALUE;
-        WORD_CTRL:        reg_rd_data = {30'd0, update_pending, staged_enable};
-        WORD_STATUS:      reg_rd_data = {frames, 13'd0, overrun_flag, busy, init_done};
-        WORD_IRQ_ENABLE:  reg_rd_data = {30'd0, irq_enable};
-        WORD_IRQ_STATUS:  reg_rd_data = {30'd0, irq_status};
-        WORD_PEAK:        reg_rd_data = {8'd0, staged_peak};
-        WORD_BLACK:       reg_rd_data = {8'd0, staged_black};
-        WORD_KNEE:        reg_rd_data = {8'd0, staged_knee};
-        WORD_LUMA:        reg_rd_data = {16'd0, staged_luma[0]};
-        WORD_LUMA + 4'd1: reg_rd_data = {16'd0, staged_luma[1]};
-        WORD_LUMA + 4'd2: reg_rd_data = {16'd0, staged_luma[2]};
-        default:          reg_rd_data = 32'd0;
+        WORD_ID:          cfg_word = ID_VALUE;
+        WORD_IRQ_ENABLE:  cfg_word = {30'd0, irq_enable};
+        WORD_PEAK:        cfg_word = {8'd0, staged_peak};
+        WORD_BLACK:       cfg_word = {8'd0, staged_black};
+        WORD_KNEE:        cfg_word = {8'd0, staged_knee};
+        WORD_LUMA:        cfg_word = {16'd0, staged_luma[0]};
+        WORD_LUMA + 4'd1: cfg_word = {16'd0, staged_luma[1]};
+        WORD_LUMA + 4'd2: cfg_word = {16'd0, staged_luma[2]};
+        default:          cfg_word = 32'd0;
       endcase
     end
     if (read_window) begin
       if (reg_rd_addr[5:2] == 4'd0) begin
-        reg_rd_data = {12'd0, staged_tau[read_index], 1'b0, staged_clip[read_index], 6'd0, staged_tf[read_index]};
+        cfg_word = {12'd0, staged_tau[read_index], 1'b0, staged_clip[read_index], 6'd0, staged_tf[read_index]};
       end
       for (int n = 0; n < 9; n++) begin
         if (reg_rd_addr[5:2] == 4'(n + 1)) begin
-          reg_rd_data = {16'd0, read_coef[n]};
+          cfg_word = {16'd0, read_coef[n]};
         end
       end
     end
   end
+
+  assign reg_rd_data = core_word | cfg_word;
 
 endmodule

@@ -166,6 +166,7 @@ module tmn_top
     .reg_wr_strb   (reg_wr_strb),
     .reg_rd_addr   (reg_rd_addr),
     .reg_rd_data   (reg_rd_data),
+    .sof_next      (pix_in_valid & pix_in_sof),
     .sof_pair      (pair_valid & pair_sof),
     .init_done     (init_done),
     .busy          (busy),
