@@ -5,6 +5,7 @@
     "rtl/tmn_tables_pkg.sv",
     "rtl/tmn_clock_gate.sv",
     "rtl/tmn_delay.sv",
+    "rtl/tmn_booth_encode.sv",
     "rtl/tmn_booth_rows.sv",
     "rtl/tmn_csa_tree.sv",
     "rtl/tmn_prefix_add.sv",

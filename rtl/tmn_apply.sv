@@ -1,6 +1,6 @@
 // Gain from the knot word and its application to the three colour components.
-// The gain is interpolated and clamped in the first two stages. Each component
-// is then multiplied by it with a Booth carry-save tree, and the final add and
+// The gain is interpolated, clamped and Booth-encoded in the first two stages. Each
+// component is then multiplied by it with a Booth carry-save tree, and the final add and
 // the saturation to 28 bits take one stage each.
 module tmn_apply (
   input  logic             clk,
@@ -28,10 +28,12 @@ module tmn_apply (
     color_q <= color;
   end
 
-  // Clamp to 0 and 65535
-  logic [15:0]      gain;
-  logic [15:0]      gain_q;
-  logic [2:0][25:0] color2_q;
+  // Clamp to 0 and 65535, and the gain's Booth digits, registered once for each
+  // component so that each copy steers one product only
+  logic [15:0]                gain;
+  logic [8:0][2:0]            gain_digits;
+  logic [2:0][8:0][2:0]       digits_q;
+  logic [2:0][25:0]           color2_q;
 
   always_comb begin
     if (scaled_q[21]) begin
@@ -43,8 +45,20 @@ module tmn_apply (
     end
   end
 
+  tmn_booth_encode #(
+    .COEF_WIDTH (17)
+  ) u_encode (
+    .coef   ({1'b0, gain}),
+    .digits (gain_digits)
+  );
+
+  for (genvar component = 0; component < 3; component++) begin : g_digits
+    (* keep *) always_ff @(posedge clk) begin
+      digits_q[component] <= gain_digits;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    gain_q <= gain;
     color2_q <= color_q;
   end
 
@@ -61,9 +75,9 @@ module tmn_apply (
       .DATA_SIGNED (1'b1),
       .WIDTH       (WIDTH)
     ) u_rows (
-      .coef ({1'b0, gain_q}),
-      .data (color2_q[component]),
-      .rows (addends[9:0])
+      .digits (digits_q[component]),
+      .data   (color2_q[component]),
+      .rows   (addends[9:0])
     );
 
     assign addends[ROWS-1] = WIDTH'(2048);

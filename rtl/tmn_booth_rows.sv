@@ -1,11 +1,12 @@
-// Radix-4 Booth partial products of a signed coefficient and a data word
+// Radix-4 Booth partial products of a data word and a signed coefficient, given as
+// its digits from tmn_booth_encode
 module tmn_booth_rows #(
   parameter int COEF_WIDTH = 16,
   parameter int DATA_WIDTH = 24,
   parameter bit DATA_SIGNED = 1'b0,
   parameter int WIDTH = 42
 ) (
-  input  logic [COEF_WIDTH-1:0]                    coef,
+  input  logic [(COEF_WIDTH+1)/2-1:0][2:0]         digits,
   input  logic [DATA_WIDTH-1:0]                    data,
   output logic [(COEF_WIDTH+1)/2:0][WIDTH-1:0]     rows
 );
@@ -26,27 +27,23 @@ module tmn_booth_rows #(
 
   localparam logic [WIDTH-1:0] CORRECTION = sign_correction();
 
-  logic [2*DIGITS:0] code;
   logic [SPAN-1:0]   single;
   logic [SPAN-1:0]   double;
   logic [WIDTH-1:0]  negatives;
 
-  assign code = {{(2 * DIGITS - COEF_WIDTH){coef[COEF_WIDTH-1]}}, coef, 1'b0};
   assign single = DATA_SIGNED ? SPAN'($signed(data)) : SPAN'(data);
   assign double = {single[SPAN-2:0], 1'b0};
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-    logic [2:0]      triple;
     logic            negative;
     logic            one;
     logic            two;
     logic [SPAN-1:0] magnitude;
     logic [SPAN-1:0] flipped;
 
-    assign triple = code[2*digit+2:2*digit];
-    assign negative = triple[2];
-    assign one = triple[1] ^ triple[0];
-    assign two = (triple == 3'b011) | (triple == 3'b100);
+    assign negative = digits[digit][2];
+    assign two = digits[digit][1];
+    assign one = digits[digit][0];
     assign magnitude = ({SPAN{one}} & single) | ({SPAN{two}} & double);
     assign flipped = magnitude ^ {SPAN{negative}};
     assign rows[digit] = WIDTH'({~flipped[SPAN-1], flipped[SPAN-2:0]}) << (2 * digit);

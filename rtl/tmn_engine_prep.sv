@@ -75,7 +75,15 @@ module tmn_engine_prep
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    assign lane_sum[h] = {1'b0, lane0_word[32*h +: 32]} + {1'b0, lane1_word[32*h +: 32]};
+    tmn_prefix_add #(
+      .WIDTH (32)
+    ) u_add (
+      .a         (lane0_word[32*h +: 32]),
+      .b         (lane1_word[32*h +: 32]),
+      .carry_in  (1'b0),
+      .sum       (lane_sum[h][31:0]),
+      .carry_out (lane_sum[h][32])
+    );
 
     always_ff @(posedge clk) begin
       fill_word[32*h +: 32] <= lane_sum[h][32] ? 32'hffff_ffff : lane_sum[h][31:0];
@@ -115,15 +123,38 @@ module tmn_engine_prep
   logic [37:0] total;
   logic [31:0] count;
 
+  logic [32:0] pair_next;
+  logic [37:0] total_next;
+
+  tmn_prefix_add #(
+    .WIDTH (32)
+  ) u_pair_add (
+    .a         (fill_word[31:0]),
+    .b         (fill_word[63:32]),
+    .carry_in  (1'b0),
+    .sum       (pair_next[31:0]),
+    .carry_out (pair_next[32])
+  );
+
   always_ff @(posedge clk) begin
-    pair_sum <= {1'b0, fill_word[31:0]} + {1'b0, fill_word[63:32]};
+    pair_sum <= pair_next;
   end
+
+  tmn_prefix_add #(
+    .WIDTH (38)
+  ) u_total_add (
+    .a         (total),
+    .b         ({5'd0, pair_sum}),
+    .carry_in  (1'b0),
+    .sum       (total_next),
+    .carry_out ()
+  );
 
   always_ff @(posedge clk) begin
     if (total_load) begin
       total <= {5'd0, pair_sum};
     end else if (total_add) begin
-      total <= total + {5'd0, pair_sum};
+      total <= total_next;
     end
   end
 
@@ -204,22 +235,54 @@ module tmn_engine_prep
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_over
-    assign above[h] = {2'b0, oldest[32*h +: 32]} - {1'b0, limit};
+    // oldest - limit, as oldest + ~limit + 1
+    tmn_prefix_add #(
+      .WIDTH (34)
+    ) u_sub (
+      .a         ({2'b0, oldest[32*h +: 32]}),
+      .b         (~{1'b0, limit}),
+      .carry_in  (1'b1),
+      .sum       (above[h]),
+      .carry_out ()
+    );
 
     always_ff @(posedge clk) begin
       over[h] <= above[h][33] ? 32'd0 : above[h][31:0];
     end
   end
 
+  logic [32:0] over_next;
+  logic [37:0] excess_next;
+
+  tmn_prefix_add #(
+    .WIDTH (32)
+  ) u_over_add (
+    .a         (over[0]),
+    .b         (over[1]),
+    .carry_in  (1'b0),
+    .sum       (over_next[31:0]),
+    .carry_out (over_next[32])
+  );
+
   always_ff @(posedge clk) begin
-    over_pair <= {1'b0, over[0]} + {1'b0, over[1]};
+    over_pair <= over_next;
   end
+
+  tmn_prefix_add #(
+    .WIDTH (38)
+  ) u_excess_add (
+    .a         (excess),
+    .b         ({5'd0, over_pair}),
+    .carry_in  (1'b0),
+    .sum       (excess_next),
+    .carry_out ()
+  );
 
   always_ff @(posedge clk) begin
     if (excess_load) begin
       excess <= {5'd0, over_pair};
     end else if (excess_add) begin
-      excess <= excess + {5'd0, over_pair};
+      excess <= excess_next;
     end
   end
 
@@ -229,8 +292,21 @@ module tmn_engine_prep
   // spread drops, so Nc = total - (excess mod 64).
   logic [37:0] clipped_total;
 
+  logic [37:0] clipped_next;
+
+  // total - (excess mod 64), as total + ~(excess mod 64) + 1
+  tmn_prefix_add #(
+    .WIDTH (38)
+  ) u_clipped_sub (
+    .a         (total),
+    .b         (~{32'd0, excess[5:0]}),
+    .carry_in  (1'b1),
+    .sum       (clipped_next),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
-    clipped_total <= total - {32'd0, excess[5:0]};
+    clipped_total <= clipped_next;
   end
 
   assign window_done = in_pass & (phase == 8'd77);

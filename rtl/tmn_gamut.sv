@@ -6,8 +6,10 @@
 // outside the wall's gamut reach the soft clip intact.
 module tmn_gamut (
   input  logic                   clk,
-  input  logic [2:0][23:0]       lin,
-  input  logic [8:0][15:0]       coef,
+  // one copy of each linear component for each output row
+  input  logic [2:0][2:0][23:0]  lin,
+  // Booth digits of the matrix coefficients, row by row
+  input  logic [8:0][7:0][2:0]   digits,
   output logic [2:0][25:0]       color
 );
 
@@ -31,9 +33,9 @@ module tmn_gamut (
         .DATA_SIGNED (1'b0),
         .WIDTH       (WIDTH)
       ) u_rows (
-        .coef (coef[3*row+column]),
-        .data (lin[column]),
-        .rows (products[column])
+        .digits (digits[3*row+column]),
+        .data   (lin[column][row]),
+        .rows   (products[column])
       );
     end
 

@@ -50,12 +50,24 @@ module tmn_lane
   // units costs nothing and takes the crossing of the strip out of the datapath stages.
   logic [23:0]      knee_q;
   logic [23:0]      peak_q;
-  logic [2:0][15:0] luma_q;
+  logic [2:0][7:0][2:0] luma_digits;
+  logic [2:0][7:0][2:0] luma_q;
 
-  always_ff @(posedge clk) begin
+  for (genvar c = 0; c < 3; c++) begin : g_luma_digits
+    tmn_booth_encode #(
+      .COEF_WIDTH (16)
+    ) u_encode (
+      .coef   (luma[c]),
+      .digits (luma_digits[c])
+    );
+  end
+
+  // Each lane keeps its own copy: merged, one register would serve both lanes across the
+  // strip.
+  (* keep *) always_ff @(posedge clk) begin
     knee_q <= knee;
     peak_q <= peak;
-    luma_q <= luma;
+    luma_q <= luma_digits;
   end
 
   // Stage numbers below count from the input register; the units start at
@@ -83,7 +95,7 @@ module tmn_lane
 
   // linearizers, stages FRONT+1 to FRONT+4
   logic [1:0]       tf;
-  logic [2:0][23:0] lin;
+  logic [2:0][2:0][23:0] lin;
 
   assign tf = window_tf[win];
 
@@ -98,7 +110,17 @@ module tmn_lane
 
   // matrix selection, registered into stage FRONT+4
   logic [3:0]       coef_win;
-  logic [8:0][15:0] coef;
+  logic [8:0][7:0][2:0] coef_digits;
+  logic [8:0][7:0][2:0] coef;
+
+  for (genvar n = 0; n < 9; n++) begin : g_coef_digits
+    tmn_booth_encode #(
+      .COEF_WIDTH (16)
+    ) u_encode (
+      .coef   (window_coef[coef_win][n]),
+      .digits (coef_digits[n])
+    );
+  end
 
   tmn_delay #(
     .WIDTH (4),
@@ -111,7 +133,7 @@ module tmn_lane
   );
 
   always_ff @(posedge clk) begin
-    coef <= window_coef[coef_win];
+    coef <= coef_digits;
   end
 
   // gamut matrix, stages FRONT+5 to FRONT+8
@@ -119,8 +141,8 @@ module tmn_lane
 
   tmn_gamut u_gamut (
     .clk   (clk),
-    .lin   (lin),
-    .coef  (coef),
+    .lin    (lin),
+    .digits (coef),
     .color (color)
   );
 
@@ -130,7 +152,7 @@ module tmn_lane
   tmn_luma u_luma (
     .clk     (clk),
     .color   (color),
-    .luma    (luma_q),
+    .digits  (luma_q),
     .logcode (logcode)
   );
 

@@ -12,7 +12,8 @@ module tmn_lin
   input  logic        clk,
   input  logic [9:0]  code,
   input  logic [1:0]  tf,
-  output logic [23:0] lin
+  // one copy for each row of the gamut matrix that reads it
+  output logic [2:0][23:0] lin
 );
 
   localparam int BITS = (SEGMENTS == 16) ? 4 : (SEGMENTS == 64) ? 6 : 5;
@@ -103,13 +104,23 @@ module tmn_lin
   end
 
   // Final add
-  logic [WIDTH-1:0] total;
-  logic [23:0]      lin_q;
+  logic [WIDTH-1:0]  total;
+  logic [2:0][23:0]  lin_q;
 
-  assign total = partial_q[0] + partial_q[1];
+  tmn_prefix_add #(
+    .WIDTH (WIDTH)
+  ) u_add (
+    .a         (partial_q[0]),
+    .b         (partial_q[1]),
+    .carry_in  (1'b0),
+    .sum       (total),
+    .carry_out ()
+  );
 
-  always_ff @(posedge clk) begin
-    lin_q <= total[WIDTH-1:SHIFT];
+  for (genvar copy = 0; copy < 3; copy++) begin : g_copy
+    (* keep *) always_ff @(posedge clk) begin
+      lin_q[copy] <= total[WIDTH-1:SHIFT];
+    end
   end
 
   assign lin = lin_q;

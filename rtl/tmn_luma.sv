@@ -5,7 +5,8 @@
 module tmn_luma (
   input  logic             clk,
   input  logic [2:0][25:0] color,
-  input  logic [2:0][15:0] luma,
+  // Booth digits of the luminance row
+  input  logic [2:0][7:0][2:0] digits,
   output logic [11:0]      logcode
 );
 
@@ -29,9 +30,9 @@ module tmn_luma (
       .DATA_SIGNED (1'b1),
       .WIDTH       (WIDTH)
     ) u_rows (
-      .coef (luma[column]),
-      .data (color[column]),
-      .rows (products[column])
+      .digits (digits[column]),
+      .data   (color[column]),
+      .rows   (products[column])
     );
   end
 

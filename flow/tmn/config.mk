@@ -78,6 +78,9 @@ export PDN_TCL = $(TMN_FLOW)/pdn.tcl
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(TMN_FLOW)/global_place.tcl
+# Setup repair on the detailed placement, over the worst share of the failing endpoints
+export POST_DETAIL_PLACE_TCL = $(TMN_FLOW)/place_repair.tcl
+export TMN_PLACE_TNS_PERCENT ?= 20
 export TMN_SCAN_CHAINS = 8
 
 # Clock tree
@@ -87,8 +90,14 @@ export PRE_CTS_TCL = $(TMN_FLOW)/clock.tcl
 export POST_CTS_TCL = $(TMN_FLOW)/clock.tcl
 export TMN_BANK_CLOCK_LEAD_PS ?= 50
 export HOLD_SLACK_MARGIN ?= 10
+# The repair after the tree works on the worst share of the failing endpoints; at 160,000 cells a
+# full pass over every endpoint runs for hours (run 006).
+export TNS_END_PERCENT ?= 30
 export SETUP_SLACK_MARGIN ?= 0
 
 # Routing
+# The repair after global routing is left out of the first routed pass: its timing is judged on
+# the routed database, and what is left is mended by the scripted ECO stage.
+export SKIP_INCREMENTAL_REPAIR ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
