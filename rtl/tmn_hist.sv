@@ -1,7 +1,7 @@
 // Histogram collector of one lane, 16 windows x 64 bins of saturating 32-bit counters in
 // four two-port 128x64 banks (bank = win[3:2], word = {win[1:0], bin[5:1]}, half = bin[0]).
 // A counted pixel reads its word at the edge after it arrives and writes its incremented
-// half under the write mask at the next edge. The engine reads a word and clears it in
+// half under the write mask two edges later. The engine reads a word and clears it in
 // the same macro cycle, through two request registers.
 module tmn_hist (
   input  logic        clk,
@@ -60,29 +60,47 @@ module tmn_hist (
 
   assign macro_active = macro_read | macro_all;
 
-  // update stage
+  // Pixel stages. A counted pixel's word is read at the edge after the pixel arrives
+  // (read stage), its half is taken from the bank data and registered at the next edge,
+  // and its incremented value is written at the edge after that (update stage). Two later
+  // pixels can therefore read a counter before an earlier result reaches it: the one
+  // right behind reads at an edge before the write, and the one two behind reads at the
+  // edge of the write, where the macro returns the old word. Their keys are compared a
+  // stage ahead, and the update stage takes the result from last_count (one ahead) or
+  // from previous_count (two ahead) instead of the registered read, the nearer one first.
+  logic        read_valid;
+  logic [9:0]  read_key;
   logic        update_valid;
   logic [9:0]  update_key;
+  logic        previous_valid;
+  logic [9:0]  previous_key;
   logic [31:0] last_count;
+  logic [31:0] previous_count;
   logic [31:0] next_count;
-  logic        next_forward;
+  logic        forward_last;
+  logic        forward_previous;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
       update_valid <= 1'b0;
+      previous_valid <= 1'b0;
     end else begin
-      update_valid <= count;
+      read_valid <= count;
+      update_valid <= read_valid;
+      previous_valid <= update_valid;
     end
   end
 
-  // An update one cycle behind the previous one to the same counter reads the word
-  // at the edge where the previous result is written, and the macro returns the old
-  // word then. We flag that case here and take the previous result from last_count.
-  assign next_forward = update_valid & (key == update_key);
+  assign forward_last = update_valid & (read_key == update_key);
+  assign forward_previous = previous_valid & (read_key == previous_key) & ~forward_last;
 
   always_ff @(posedge clk) begin
-    update_key <= key;
+    read_key <= key;
+    update_key <= read_key;
+    previous_key <= update_key;
     last_count <= next_count;
+    previous_count <= last_count;
   end
 
   // bank ports
@@ -125,16 +143,18 @@ module tmn_hist (
     );
   end
 
-  // Read selects, one-hot and registered with the macro read address to keep the
-  // increment loop short. Each select is registered once for every slice of the word it
-  // steers, 16 bits a copy, so that no select net crosses the word or needs a buffer
-  // chain; the copies are kept apart from each other through synthesis.
+  // Read selects, one-hot and registered with the macro read address. Each select is
+  // registered once for every slice of the word it steers, 16 bits a copy, and so are
+  // the update stage's source selects, so that no select net crosses the word or needs a
+  // buffer chain; the copies are kept apart from each other through synthesis.
   localparam int SLICES = 4;
 
   logic [SLICES-1:0][3:0] bank_select;
   logic [SLICES-1:0]      low_select;
   logic [SLICES-1:0]      high_select;
-  logic [SLICES-1:0]      forward_select;
+  logic [SLICES-1:0]      take_read;
+  logic [SLICES-1:0]      take_last;
+  logic [SLICES-1:0]      take_previous;
   logic [1:0]             next_bank;
 
   assign next_bank = macro_active ? macro_bank : key[9:8];
@@ -144,14 +164,18 @@ module tmn_hist (
       for (int b = 0; b < 4; b++) begin
         bank_select[s][b] <= (next_bank == 2'(b));
       end
-      low_select[s] <= ~next_forward & ~key[0];
-      high_select[s] <= ~next_forward & key[0];
-      forward_select[s] <= next_forward;
+      low_select[s] <= ~key[0];
+      high_select[s] <= key[0];
+      take_read[s] <= ~forward_last & ~forward_previous;
+      take_last[s] <= forward_last;
+      take_previous[s] <= forward_previous;
     end
   end
 
-  // increment loop
+  // read stage: the bank word, and the counter's half registered for the update stage
   logic [63:0] read_word;
+  logic [31:0] read_count;
+  logic [31:0] read_count_q;
   logic [31:0] current_count;
 
   always_comb begin
@@ -164,9 +188,19 @@ module tmn_hist (
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_count
-    assign current_count[8*s +: 8] = (read_word[8*s +: 8] & {8{low_select[s]}})
-                                   | (read_word[32 + 8*s +: 8] & {8{high_select[s]}})
-                                   | (last_count[8*s +: 8] & {8{forward_select[s]}});
+    assign read_count[8*s +: 8] = (read_word[8*s +: 8] & {8{low_select[s]}})
+                                | (read_word[32 + 8*s +: 8] & {8{high_select[s]}});
+  end
+
+  always_ff @(posedge clk) begin
+    read_count_q <= read_count;
+  end
+
+  // update stage: the counter's value before this pixel
+  for (genvar s = 0; s < SLICES; s++) begin : g_current
+    assign current_count[8*s +: 8] = (read_count_q[8*s +: 8] & {8{take_read[s]}})
+                                   | (last_count[8*s +: 8] & {8{take_last[s]}})
+                                   | (previous_count[8*s +: 8] & {8{take_previous[s]}});
   end
 
   // Saturating increment with the carries written out as nibble prefixes. The prefix
@@ -230,7 +264,7 @@ module tmn_hist (
   // The engine owns the banks only between frames.
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(macro_active && (count || update_valid)));
+      assert (!(macro_active && (count || read_valid || update_valid)));
     end
   end
 
