@@ -2,8 +2,9 @@
 SHELL := /bin/bash
 NUM_CORES ?= 4
 SIGNOFF_CONFIG = signoff/tmn.toml
+PYTHON_EXE ?= python3
 
-.PHONY: all tables check-tables model-test bench function early ci ci-function ci-flow signoff memory-plan memory-plan-check test-memory-plan check-withdrawn
+.PHONY: project-checks all tables check-tables model-test bench function early ci ci-function ci-flow signoff memory-plan memory-plan-check test-memory-plan check-withdrawn
 
 all: final
 
@@ -52,6 +53,22 @@ memory-plan-check:
 
 ci: ci-function ci-flow
 
-# Whole sign-off from a clean checkout to GDS
+# Project checks on the final layout, for what sign-off does not measure: scan shift through
+# every chain, four-state reset, SLVT share, utilization after routing, clock skew and insertion
+# at both corners, the memory plan and the withdrawn shape in the netlists and the GDS.
+FINAL_CHECKS = build/final-checks
+project-checks:
+	mkdir -p $(FINAL_CHECKS)
+	scripts/scan_shift_sim.sh $(TMN_RESULTS)/6_final.v $(TMN_WORK)/reports/asap7/tmn/base/scan_chains.txt
+	scripts/four_state_sim.sh $(TMN_RESULTS)/6_final.v
+	TMN_ODB=$(TMN_RESULTS)/6_final.odb openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/slvt_share.tcl
+	TMN_ODB=$(TMN_RESULTS)/6_final.odb TMN_PNG=$(FINAL_CHECKS)/final.png openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/utilization.tcl
+	TMN_ODB=$(TMN_RESULTS)/6_final.odb TMN_CORNER=slow TMN_SPEF=$(TMN_RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl
+	TMN_ODB=$(TMN_RESULTS)/6_final.odb TMN_CORNER=fast TMN_SPEF=$(TMN_RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl
+	python3 scripts/memory_plan.py $(TMN_RESULTS)/6_final.v --out $(FINAL_CHECKS)/memory_plan.rst
+	$(PYTHON_EXE) scripts/check_withdrawn.py $(TMN_RESULTS)/1_synth.v $(TMN_RESULTS)/6_final.v $(TMN_RESULTS)/6_final.gds
+
+# Whole sign-off from a clean checkout to GDS: the layout, the project checks and the command
 signoff: final
+	$(MAKE) --no-print-directory project-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)

@@ -9,7 +9,8 @@ The cases below were found by reading the architecture plan against the
 requirements and working concrete cases through it step by step. R1 to R9 come
 from the first reading and R10 to R14 from a second one. Their fixes are now part
 of the specification or of the integration notes, and no requirement was relaxed
-for them. R15 was found by the testbench, and its fix is in the RTL alone.
+for them. R15 was found by the testbench, and R16 and R17 by the layout runs; their
+fixes are in the RTL alone.
 
 The status of a case is the result of the tests and runs named in its last
 column. Bench runs are named by their ``+test=`` argument, and model tests by
@@ -199,11 +200,34 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        Curve engine, Initialization).
      - ``+test=init``, whose frame gives each pair near the end of
        initialization a bin of its own
+   * - R16
+     - The active register set's clock gate took its enable from the copy
+       condition (``sof`` in the input register and a pending update) and the
+       ``rst_n`` port through logic. Once the tree was built the gate, near the
+       root, wanted the enable 843 ps before the registers far down the tree
+       could give it.
+     - high
+     - The enable is two registers beside the gate: the copy condition formed
+       a cycle ahead from the pixel ports and the next values of the request and
+       its acknowledge, and the reset a cycle late, which also resets the staged
+       set (Specification, Register sets, unchanged).
+     - an assertion in ``tmn_regs`` that the registered condition equals the
+       old one in every cycle out of reset, in every bench run; run 006 for the
+       failing case
+   * - R17
+     - The histogram's read, select, increment and write were one loop of one
+       cycle. The plan's 580 ps left out the bank's 240 ps clock-to-output at SS;
+       the loop missed by 196 ps on the synthesized netlist before any wire.
+     - high
+     - The counter's half is registered after the bank read, the increment has
+       a cycle of its own, and the results of the pixels one and two ahead are
+       forwarded (Specification, Histogram).
+     - ``+test=bins`` and ``+test=workload``, whose frames repeat bins at
+       distances of one and two pairs; run 007 for the failing case
 
 The same readings found these parts of the plan sound: the 32-cycle stage sum,
 the curve and histogram capacity per lane, one bank read per pixel per lane, the
-knot read (about 470 ps of 915 ps with a 10% macro derate), the histogram
-forwarding loop (about 580 ps), the multipliers in two stages per product, the
+knot read (about 470 ps of 915 ps with a 10% macro derate), the multipliers in two stages per product, the
 port budgets, configuration sampling across the strip, the outline at 52%
 utilization, channel and routing room, hold at the bank inputs with the early bank
 clock, the SLVT share and the cell-count range. Static IR drop could not be judged
