@@ -91,7 +91,14 @@ foreach clock [all_clocks] {
 set ::clock_tree_built 1
 read_sdc $::env(TMN_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# The setup repair is bounded like the placement repair (flow/tmn/place_repair.tcl); hold is
+# repaired in full.
+if {[info exists ::env(TMN_CTS_ITERATIONS)]} {
+  set iterations $::env(TMN_CTS_ITERATIONS)
+} else {
+  set iterations 600
+}
+repair_timing_helper -max_iterations $iterations
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -81,6 +81,7 @@ export POST_GLOBAL_PLACE_TCL = $(TMN_FLOW)/global_place.tcl
 # Setup repair on the detailed placement, over the worst share of the failing endpoints
 export POST_DETAIL_PLACE_TCL = $(TMN_FLOW)/place_repair.tcl
 export TMN_PLACE_TNS_PERCENT ?= 20
+export TMN_PLACE_ITERATIONS ?= 400
 export TMN_SCAN_CHAINS = 8
 
 # Clock tree
@@ -93,6 +94,7 @@ export HOLD_SLACK_MARGIN ?= 10
 # The repair after the tree works on the worst share of the failing endpoints; at 160,000 cells a
 # full pass over every endpoint runs for hours (run 006).
 export TNS_END_PERCENT ?= 30
+export TMN_CTS_ITERATIONS ?= 600
 export SETUP_SLACK_MARGIN ?= 0
 
 # Routing

@@ -5,7 +5,10 @@
 # above are from before this repair; the figures printed here are after it.
 puts "Placement repair: before"
 report_worst_slack -max
-set repair_args [list -setup -repair_tns $::env(TMN_PLACE_TNS_PERCENT) -skip_last_gasp -verbose]
+# The iteration bound stops the repair where each step gains little: in run 008 the first
+# 400 steps took WNS from -411 to -118 ps in 14 minutes, and the next 100 took 15 more.
+set repair_args [list -setup -repair_tns $::env(TMN_PLACE_TNS_PERCENT) -max_iterations $::env(TMN_PLACE_ITERATIONS) \
+  -skip_last_gasp -verbose]
 if {[info exists ::env(SETUP_SLACK_MARGIN)]} { lappend repair_args -setup_margin $::env(SETUP_SLACK_MARGIN) }
 repair_timing {*}$repair_args
 detailed_placement
