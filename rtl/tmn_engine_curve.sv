@@ -47,9 +47,34 @@ module tmn_engine_curve
   logic [31:0] clipped;
   logic [32:0] clipped_bin;
 
+  // The compare and the sums below are kept prefix adders (tmn_prefix_add).
+  logic        below_limit;
+  logic [32:0] clipped_next;
+
+  // curve_bin - window_limit borrows exactly when the bin is below the limit
+  tmn_prefix_add #(
+    .WIDTH (33)
+  ) u_compare (
+    .a         ({1'b0, curve_bin}),
+    .b         (~window_limit),
+    .carry_in  (1'b1),
+    .sum       (),
+    .carry_out (below_limit)
+  );
+
+  tmn_prefix_add #(
+    .WIDTH (32)
+  ) u_clipped_add (
+    .a         (clipped),
+    .b         (window_share),
+    .carry_in  (1'b0),
+    .sum       (clipped_next[31:0]),
+    .carry_out (clipped_next[32])
+  );
+
   always_ff @(posedge clk) begin
-    clipped <= ({1'b0, curve_bin} < window_limit) ? curve_bin : window_limit[31:0];
-    clipped_bin <= {1'b0, clipped} + {1'b0, window_share};
+    clipped <= ~below_limit ? curve_bin : window_limit[31:0];
+    clipped_bin <= clipped_next;
   end
 
   // 4 x Ck, adding the bin once per knot. It is exact while Nc <= 2^32, and for a
@@ -62,29 +87,109 @@ module tmn_engine_curve
     window_start <= (phase == 8'd254);
   end
 
+  logic [34:0] cumulative_next;
+
+  tmn_prefix_add #(
+    .WIDTH (35)
+  ) u_cumulative_add (
+    .a         (cumulative),
+    .b         ({2'b0, clipped_bin}),
+    .carry_in  (1'b0),
+    .sum       (cumulative_next),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
     if (window_start) begin
       cumulative <= 35'd0;
     end else if (active) begin
-      cumulative <= cumulative + {2'b0, clipped_bin};
+      cumulative <= cumulative_next;
     end
   end
 
   assign level = cumulative[34:2];
 
   // F = min(65535, (Ck * R) >> 16). The product never exceeds 2^32, so only its low
-  // 33 bits are formed, from two partial products of which only 17 bits count.
+  // 33 bits are formed, from two partial products of which only 17 bits count:
+  //   product_low  = level[15:0] * R[15:0]
+  //   product_high = level[32:16] * R[15:0] + level[15:0] * R[32:16]
+  //                  + (level[16] & R[16]) * 2^16, modulo 2^17
+  // Each is a set of shifted AND rows, a carry-save tree and a prefix adder.
   logic [31:0] product_low;
   logic [16:0] product_high;
   logic [16:0] fraction_sum;
   logic [15:0] fraction;
 
-  always_ff @(posedge clk) begin
-    product_low <= level[15:0] * window_reciprocal[15:0];
-    product_high <= 17'(level[32:16] * window_reciprocal[15:0]) + 17'(level[15:0] * window_reciprocal[32:16]) + {level[16] & window_reciprocal[16], 16'd0};
+  logic [15:0][31:0] low_rows;
+  logic [1:0][31:0]  low_pair;
+  logic [31:0]       low_next;
+  logic [33:0][16:0] high_rows;
+  logic [1:0][16:0]  high_pair;
+  logic [16:0]       high_next;
+
+  for (genvar k = 0; k < 16; k++) begin : g_low_row
+    assign low_rows[k] = {32{window_reciprocal[k]}} & (32'(level[15:0]) << k);
+    assign high_rows[k] = {17{window_reciprocal[k]}} & (17'(level[32:16]) << k);
   end
 
-  assign fraction_sum = {1'b0, product_low[31:16]} + product_high;
+  for (genvar k = 0; k < 17; k++) begin : g_high_row
+    assign high_rows[16 + k] = {17{window_reciprocal[16 + k]}} & (17'(level[15:0]) << k);
+  end
+
+  assign high_rows[33] = {level[16] & window_reciprocal[16], 16'd0};
+
+  tmn_csa_tree #(
+    .ROWS    (16),
+    .WIDTH   (32),
+    .OUTPUTS (2)
+  ) u_low_tree (
+    .rows    (low_rows),
+    .reduced (low_pair)
+  );
+
+  tmn_prefix_add #(
+    .WIDTH (32)
+  ) u_low_add (
+    .a         (low_pair[0]),
+    .b         (low_pair[1]),
+    .carry_in  (1'b0),
+    .sum       (low_next),
+    .carry_out ()
+  );
+
+  tmn_csa_tree #(
+    .ROWS    (34),
+    .WIDTH   (17),
+    .OUTPUTS (2)
+  ) u_high_tree (
+    .rows    (high_rows),
+    .reduced (high_pair)
+  );
+
+  tmn_prefix_add #(
+    .WIDTH (17)
+  ) u_high_add (
+    .a         (high_pair[0]),
+    .b         (high_pair[1]),
+    .carry_in  (1'b0),
+    .sum       (high_next),
+    .carry_out ()
+  );
+
+  always_ff @(posedge clk) begin
+    product_low <= low_next;
+    product_high <= high_next;
+  end
+
+  tmn_prefix_add #(
+    .WIDTH (17)
+  ) u_fraction_add (
+    .a         ({1'b0, product_low[31:16]}),
+    .b         (product_high),
+    .carry_in  (1'b0),
+    .sum       (fraction_sum),
+    .carry_out ()
+  );
 
   always_ff @(posedge clk) begin
     fraction <= fraction_sum[16] ? 16'hffff : fraction_sum[15:0];
@@ -121,8 +226,52 @@ module tmn_engine_curve
 
   assign product_knot = phase - 8'd2;
 
+  // fraction x span as Booth rows of the signed span, a carry-save tree and a prefix
+  // adder, modulo 2^30, where the signed product is exact
+  logic [6:0][2:0]  span_digits;
+  logic [7:0][29:0] span_rows;
+  logic [1:0][29:0] span_pair;
+  logic [29:0]      span_product;
+
+  tmn_booth_encode #(
+    .COEF_WIDTH (13)
+  ) u_span_encode (
+    .coef   (span),
+    .digits (span_digits)
+  );
+
+  tmn_booth_rows #(
+    .COEF_WIDTH  (13),
+    .DATA_WIDTH  (16),
+    .DATA_SIGNED (1'b0),
+    .WIDTH       (30)
+  ) u_span_rows (
+    .digits (span_digits),
+    .data   (fraction),
+    .rows   (span_rows)
+  );
+
+  tmn_csa_tree #(
+    .ROWS    (8),
+    .WIDTH   (30),
+    .OUTPUTS (2)
+  ) u_span_tree (
+    .rows    (span_rows),
+    .reduced (span_pair)
+  );
+
+  tmn_prefix_add #(
+    .WIDTH (30)
+  ) u_span_add (
+    .a         (span_pair[0]),
+    .b         (span_pair[1]),
+    .carry_in  (1'b0),
+    .sum       (span_product),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
-    level_product <= $signed({1'b0, fraction}) * span;
+    level_product <= $signed(span_product);
     base <= $signed({2'b0, black_code}) - $signed({2'b0, product_knot, 4'd0});
   end
 
@@ -171,8 +320,25 @@ module tmn_engine_curve
   end
 
   assign old_value = t[0] ? odd_old : even_old;
-  assign rise = {1'b0, target} - {1'b0, old_value};
-  assign fall = {1'b0, old_value} - {1'b0, target};
+  tmn_prefix_add #(
+    .WIDTH (17)
+  ) u_rise (
+    .a         ({1'b0, target}),
+    .b         (~{1'b0, old_value}),
+    .carry_in  (1'b1),
+    .sum       (rise),
+    .carry_out ()
+  );
+
+  tmn_prefix_add #(
+    .WIDTH (17)
+  ) u_fall (
+    .a         ({1'b0, old_value}),
+    .b         (~{1'b0, target}),
+    .carry_in  (1'b1),
+    .sum       (fall),
+    .carry_out ()
+  );
 
   always_ff @(posedge clk) begin
     falling <= rise[16];
@@ -196,8 +362,21 @@ module tmn_engine_curve
   assign stride = gap >> tau;
   assign step = {stride[15:1], stride[0] | ((stride == 16'd0) & (gap != 16'd0))};
 
+  logic [15:0] value_next;
+
+  // previous + step, or previous - step as previous + ~step + 1
+  tmn_prefix_add #(
+    .WIDTH (16)
+  ) u_value (
+    .a         (previous),
+    .b         (falling ? ~step : step),
+    .carry_in  (falling),
+    .sum       (value_next),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
-    value <= falling ? previous - step : previous + step;
+    value <= value_next;
   end
 
   // slope to the next knot, 0 for the last knot

@@ -103,33 +103,44 @@ module tmn_hist (
     previous_count <= last_count;
   end
 
-  // bank ports
+  // Bank ports. Each bank has its own copy of the engine's access flag, kept apart,
+  // which steers its 64 write-data and mask bits and its addresses.
   logic [3:0]       read_enable;
   logic [3:0]       write_enable;
-  logic [6:0]       read_address;
-  logic [6:0]       write_address;
-  logic [63:0]      write_data;
-  logic [63:0]      write_mask;
+  logic [3:0]       bank_active;
   logic [3:0][63:0] bank_data;
 
-  assign read_address = macro_active ? macro_address : key[7:1];
-  assign write_address = macro_active ? macro_address : update_key[7:1];
-  assign write_data = macro_active ? 64'd0 : {next_count, next_count};
-
-  always_comb begin
-    if (macro_active) begin
-      write_mask = {64{1'b1}};
-    end else if (update_key[0]) begin
-      write_mask = {{32{1'b1}}, 32'd0};
-    end else begin
-      write_mask = {32'd0, {32{1'b1}}};
-    end
-  end
-
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign read_enable[b] = macro_active ? macro_read & (macro_bank == 2'(b)) : count & (key[9:8] == 2'(b));
-    assign write_enable[b] = macro_active ? macro_all | (macro_read & (macro_bank == 2'(b)))
-                                          : update_valid & (update_key[9:8] == 2'(b));
+    logic [6:0]  read_address;
+    logic [6:0]  write_address;
+    logic [63:0] write_data;
+    logic [63:0] write_mask;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_active[b] <= 1'b0;
+      end else begin
+        bank_active[b] <= request_read | request_all;
+      end
+    end
+
+    assign read_address = bank_active[b] ? macro_address : key[7:1];
+    assign write_address = bank_active[b] ? macro_address : update_key[7:1];
+    assign write_data = bank_active[b] ? 64'd0 : {next_count, next_count};
+
+    always_comb begin
+      if (bank_active[b]) begin
+        write_mask = {64{1'b1}};
+      end else if (update_key[0]) begin
+        write_mask = {{32{1'b1}}, 32'd0};
+      end else begin
+        write_mask = {32'd0, {32{1'b1}}};
+      end
+    end
+
+    assign read_enable[b] = bank_active[b] ? macro_read & (macro_bank == 2'(b)) : count & (key[9:8] == 2'(b));
+    assign write_enable[b] = bank_active[b] ? macro_all | (macro_read & (macro_bank == 2'(b)))
+                                            : update_valid & (update_key[9:8] == 2'(b));
 
     tmn_hist_bank u_bank (
       .clk           (clk),
@@ -265,6 +276,7 @@ module tmn_hist (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(macro_active && (count || read_valid || update_valid)));
+      assert (bank_active == {4{macro_active}});
     end
   end
 

@@ -110,6 +110,8 @@ module tmn_lane
 
   // matrix selection, registered into stage FRONT+4
   logic [3:0]       coef_win;
+  logic [3:0]       coef_win_early;
+  logic [8:0][3:0]  coef_win_copy;
   logic [8:0][7:0][2:0] coef_digits;
   logic [8:0][7:0][2:0] coef;
 
@@ -117,20 +119,32 @@ module tmn_lane
     tmn_booth_encode #(
       .COEF_WIDTH (16)
     ) u_encode (
-      .coef   (window_coef[coef_win][n]),
+      .coef   (window_coef[coef_win_copy[n]][n]),
       .digits (coef_digits[n])
     );
   end
 
+  // The window tag's last register before the selection is one copy for each
+  // coefficient, kept apart, so that no tag bit steers all 144 selection bits.
   tmn_delay #(
     .WIDTH (4),
-    .DEPTH (3)
+    .DEPTH (2)
   ) u_coef_win (
     .clk      (clk),
     .rst_n    (rst_n),
     .data_in  (win),
-    .data_out (coef_win)
+    .data_out (coef_win_early)
   );
+
+  for (genvar n = 0; n < 9; n++) begin : g_coef_win
+    (* keep *) always_ff @(posedge clk) begin
+      coef_win_copy[n] <= coef_win_early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coef_win <= coef_win_early;
+  end
 
   always_ff @(posedge clk) begin
     coef <= coef_digits;
