@@ -140,10 +140,14 @@ module tmn_knot (
     );
   end
 
-  // read selects, registered with the macro address
-  logic [3:0] odd_select;
-  logic [1:0] pair_select;
-  logic       half_select;
+  // Read selects, registered with the macro address. The pair and half selects are
+  // registered once for every 16-bit slice of the word they steer, kept apart, so that
+  // no select net crosses the word or needs a buffer chain.
+  localparam int SLICES = 4;
+
+  logic [3:0]             odd_select;
+  logic [SLICES-1:0][1:0] pair_select;
+  logic [SLICES-1:0]      half_select;
   logic       unity_select;
   logic       read_pending;
 
@@ -153,9 +157,14 @@ module tmn_knot (
     end
   end
 
+  for (genvar s = 0; s < SLICES; s++) begin : g_select
+    (* keep *) always_ff @(posedge clk) begin
+      pair_select[s] <= centre_read ? centre_pair : pix_win[2:1];
+      half_select[s] <= pix_knot[0];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    pair_select <= centre_read ? centre_pair : pix_win[2:1];
-    half_select <= pix_knot[0];
     unity_select <= pix_unity;
   end
 
@@ -176,8 +185,10 @@ module tmn_knot (
     assign pair_data[p] = odd_select[p] ? bank_data[2 * p + 1] : bank_data[2 * p];
   end
 
-  assign read_word = pair_data[pair_select];
-  assign read_half = half_select ? read_word[63:32] : read_word[31:0];
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    assign read_word[16*s +: 16] = pair_data[pair_select[s]][16*s +: 16];
+    assign read_half[8*s +: 8] = half_select[s] ? read_word[32 + 8*s +: 8] : read_word[8*s +: 8];
+  end
 
   // knot word
   logic [31:0] knot_word;

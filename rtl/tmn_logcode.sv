@@ -6,23 +6,25 @@ module tmn_logcode (
 
   import tmn_tables_pkg::LOG2_FRAC;
 
-  // leading one among bits 23:8
-  logic [3:0] octave;
-
-  always_comb begin
-    octave = 4'd0;
-    for (int p = 8; p < 24; p++) begin
-      if (value[p]) begin
-        octave = 4'(p - 8);
-      end
-    end
-  end
-
-  // eight bits below the leading one
+  // Leading one among bits 23:8, found by normalizing in four steps of 8, 4, 2 and 1
+  // bits: each step keeps the word if its top bits hold a one and shifts it up
+  // otherwise. The leading one ends in bit 23, the shift is 15 - octave, and the
+  // steps' decisions are the octave's bits.
+  logic [3:0]  octave;
+  logic [23:0] step8;
+  logic [23:0] step4;
+  logic [23:0] step2;
   logic [23:0] normal;
   logic [7:0]  mantissa;
 
-  assign normal = value[23:0] << (4'd15 - octave);
+  assign octave[3] = |value[23:16];
+  assign step8 = octave[3] ? value[23:0] : {value[15:0], 8'd0};
+  assign octave[2] = |step8[23:20];
+  assign step4 = octave[2] ? step8 : {step8[19:0], 4'd0};
+  assign octave[1] = |step4[23:22];
+  assign step2 = octave[1] ? step4 : {step4[21:0], 2'd0};
+  assign octave[0] = step2[23];
+  assign normal = octave[0] ? step2 : {step2[22:0], 1'b0};
   assign mantissa = normal[22:15];
 
   always_comb begin
