@@ -128,12 +128,15 @@ module tmn_regs
     reset_q <= ~rst_n;
   end
 
-  // The staged set is clocked only for a write or a reset.
+  // The staged set is clocked only for a write or a reset, at clk_cfg edges. Its gate
+  // takes clk itself and opens in the core cycles that end with a clk_cfg edge, so
+  // that it sits one gate from the clock root like every other gate: behind the
+  // clk_cfg gate, its registers were clocked 660 ps after the rest (run 008).
   logic staged_clk;
 
   tmn_clock_gate u_staged_gate (
-    .clk         (clk_cfg),
-    .enable      (reg_wr | reset_q),
+    .clk         (clk),
+    .enable      (cfg_enable & (reg_wr | reset_q)),
     .test_enable (scan_en),
     .gated_clk   (staged_clk)
   );
