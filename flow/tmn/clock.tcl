@@ -27,6 +27,12 @@ if {![info exists ::tmn_bank_clocks]} {
 # Register tree arrivals, with the tree built and placement parasitics
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The clock gates first (flow/tmn/gate_clocks.tcl), then the memories, on the arrivals that
+# follow from the gates' new places
+source $::env(TMN_FLOW)/gate_clocks.tcl
+tmn_rehang_gates
+estimate_parasitics -placement
 proc on_core_clock {pin} {
   foreach clock [get_property $pin clocks] {
     if {[get_name $clock] eq "clk_core"} { return 1 }

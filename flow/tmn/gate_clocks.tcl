@@ -1,0 +1,170 @@
+# Clock gates re-hung on the built tree, sourced after clock_tree_synthesis (flow/tmn/clock.tcl)
+# The tree builder treats each clock gate as a leaf of the tree above it, and its latency
+# balancer then lengthens the path into the gate to leaf level, so the registers behind a gate
+# are clocked about a subtree's delay after the others (run 008: 590 ps behind the clk_cfg gate).
+# Each gate's clock pin therefore moves to the tree net whose arrival is nearest the register
+# mean less the delay of the gate's own branch, and buffers left driving nothing are removed.
+proc tmn_is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]}]
+}
+
+# Register clock pins below a gate, through clock buffers only, and the buffers' output nets
+proc tmn_gate_branch {gate} {
+  set sinks {}
+  set nets {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [lsearch -exact $nets $net] >= 0} continue
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[tmn_is_clock_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $sinks $nets]
+}
+
+proc tmn_rehang_gates {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+  }
+  # the mean clock arrival of the registers behind no gate
+  set gated {}
+  foreach gate $gates {
+    foreach name [lindex [tmn_gate_branch $gate] 0] { dict set gated $name 1 }
+  }
+  set total 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[dict exists $gated [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} { utl::error FLW 962 "Clock gates: no register outside a gate's branch has a clock arrival." }
+  set register_mean [expr {$total / $count}]
+  utl::info FLW 963 [format "Clock gates: %d registers behind no gate, mean clock arrival %.0f ps." $count $register_mean]
+  # Nets of the root tree: reached from the clk port through clock buffers alone. A gate
+  # moves only from one of these nets to another, so that a gate behind another gate keeps
+  # its clock.
+  set root_nets {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $root_nets $net]} continue
+    dict set root_nets $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![tmn_is_clock_buffer $inst]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+      }
+    }
+  }
+  # root tree nets with their driver's arrival and place
+  set candidates {}
+  foreach net [dict keys $root_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![tmn_is_clock_buffer $driver]} continue
+      set pin [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found x y
+      lappend candidates [list $net [get_property $pin arrival_max_rise] $x $y]
+    }
+  }
+  set moves {}
+  foreach gate $gates {
+    lassign [tmn_gate_branch $gate] sinks nets
+    set total 0.0
+    set count 0
+    foreach name $sinks {
+      set pin [sta::find_pin $name]
+      if {$pin eq "" || ![get_property $pin is_clock]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} continue
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+    if {$count == 0} continue
+    set clock_iterm [$gate findITerm CLK]
+    if {![dict exists $root_nets [$clock_iterm getNet]]} {
+      utl::info FLW 964 "Clock gate [$gate getName] is behind another gate and stays where it is."
+      continue
+    }
+    set gate_pin [sta::find_pin "[$gate getName]/CLK"]
+    set gate_arrival [get_property $gate_pin arrival_max_rise]
+    set branch [expr {$total / $count - $gate_arrival}]
+    set target [expr {$register_mean - $branch}]
+    lassign [$clock_iterm getAvgXY] found x y
+    set best ""
+    set best_cost 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival net_x net_y
+      if {[lsearch -exact $nets $net] >= 0} continue
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} continue
+    lappend moves [list $gate $clock_iterm [lindex $best 0] [lindex $best 1] $gate_arrival $branch $target]
+  }
+  # All moves are chosen on the arrivals of the tree as built, then made.
+  foreach move $moves {
+    lassign $move gate clock_iterm net arrival gate_arrival branch target
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    utl::info FLW 960 [format "Clock gate %s: branch %.0f ps, clock pin from %.0f ps to a net driven at %.0f ps (target %.0f ps)." \
+      [$gate getName] $branch $gate_arrival $arrival $target]
+  }
+  # Buffers left driving nothing, repeatedly
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![tmn_is_clock_buffer $inst]} continue
+      set loaded 0
+      set is_clock 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK"} { set is_clock 1 }
+        if {[$net getITermCount] > 1 || [$net getBTermCount] > 0} { set loaded 1 }
+      }
+      if {$is_clock && !$loaded} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            $iterm disconnect
+            if {$net ne "NULL" && [$net getITermCount] == 0} { odb::dbNet_destroy $net }
+          }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set again 1
+      }
+    }
+  }
+  utl::info FLW 961 "Clock gates: [llength $moves] moved, $removed clock buffers left without load removed."
+}
