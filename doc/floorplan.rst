@@ -107,10 +107,17 @@ Clocks
 
 One tree starts at ``clk``. ``clk_cfg`` is the output of the ICG in
 ``tmn_clkgen`` and is part of that tree, as are the functional gates of the
-register sets and the engine's bin stores. The clock step (``flow/tmn/clock.tcl``)
-takes the macro clock pins off the stock macro tree and hangs each on the register
-tree's net whose arrival is nearest 50 ps before the registers' mean, so the knot
-and histogram reads get more of the cycle and the bank inputs get hold margin.
+register sets and the engine's bin stores; every gate takes ``clk`` itself, so none
+is behind another. The tree builder hangs each gate at leaf level, so the registers
+behind it come a branch's delay after the rest (run 008: the ``clk_cfg`` registers
+at 1,004 ps against a register mean of 413 ps). After the tree is built, the clock
+step (``flow/tmn/gate_clocks.tcl``) moves each gate's clock pin to the tree net
+whose arrival is the mean of the ungated registers less the delay of the gate's own
+branch, and removes the buffers that then drive nothing. The clock step
+(``flow/tmn/clock.tcl``) also takes the macro clock pins off the stock macro tree and
+hangs each on the register tree's net whose arrival is nearest 50 ps before the
+registers' mean, so the knot and histogram reads get more of the cycle and the bank
+inputs get hold margin.
 After the tree is built the SDC is read again, so that the port budgets follow the
 real clock arrival, and timing is repaired at the slow and fast corners. The tree
 of the full design has not been built in a recorded run yet.
