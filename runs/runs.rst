@@ -78,3 +78,33 @@ are beside this table.
      - not run
      - 
      - ``006-first-clock-tree.rst``
+   * - 007
+     - 6684c30
+     - synthesis, stopped in placement
+     - -196 (synthesized netlist, no wire)
+     -
+     - not run
+     - not run
+     - not run
+     - 32,683
+     - ``007-timing-rtl-synthesis.rst``
+   * - 008
+     - 080f638
+     - global route, detailed route started
+     - -122 (ideal, after placement repair); -242 after the tree
+     - -24,016; -21,308 after the tree
+     - -660 after 3,831 hold buffers
+     - none
+     - not run
+     - 32,766 (synthesis)
+     - ``008-first-full-pass.rst``
+   * - 009
+     - abce89c
+     - detailed placement with repair; tree started
+     - **-25.5** (ideal, after placement repair)
+     - -271
+     - not run
+     - not run
+     - not run
+     - 35,162 (54.1%)
+     - ``009-placement-at-target.rst``
