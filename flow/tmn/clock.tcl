@@ -49,10 +49,9 @@ foreach pin $register_pins { set total [expr {$total + [get_property $pin arriva
 set mean [expr {$total / [llength $register_pins]}]
 set target [expr {$mean - $::env(TMN_BANK_CLOCK_LEAD_PS)}]
 
-# Tree nets of clk_core, by their driver's arrival and place
+# Nets of the root tree (behind no clock gate), by their driver's arrival and place
 set candidates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+foreach net [dict keys [tmn_root_nets]] {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]

@@ -34,6 +34,30 @@ proc tmn_gate_branch {gate} {
   return [list $sinks $nets]
 }
 
+# Nets of the root tree: reached from the clk port through clock buffers alone, so behind no
+# gate. A gate or a memory clock pin moves only onto one of these nets, so that it keeps its
+# clock and never ends up behind a gate.
+proc tmn_root_nets {} {
+  set block [ord::get_db_block]
+  set root_nets {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $root_nets $net]} continue
+    dict set root_nets $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![tmn_is_clock_buffer $inst]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+      }
+    }
+  }
+  return $root_nets
+}
+
 proc tmn_rehang_gates {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -58,25 +82,7 @@ proc tmn_rehang_gates {} {
   if {$count == 0} { utl::error FLW 962 "Clock gates: no register outside a gate's branch has a clock arrival." }
   set register_mean [expr {$total / $count}]
   utl::info FLW 963 [format "Clock gates: %d registers behind no gate, mean clock arrival %.0f ps." $count $register_mean]
-  # Nets of the root tree: reached from the clk port through clock buffers alone. A gate
-  # moves only from one of these nets to another, so that a gate behind another gate keeps
-  # its clock.
-  set root_nets {}
-  set queue [list [[$block findBTerm clk] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $root_nets $net]} continue
-    dict set root_nets $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![tmn_is_clock_buffer $inst]} continue
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal]} { lappend queue [$out getNet] }
-      }
-    }
-  }
+  set root_nets [tmn_root_nets]
   # root tree nets with their driver's arrival and place
   set candidates {}
   foreach net [dict keys $root_nets] {
