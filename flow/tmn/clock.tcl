@@ -87,6 +87,9 @@ foreach bank $::tmn_bank_clocks {
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $arrival $mean]
 }
 
+# No memory clock pin and no gate may be behind a gate (flow/tmn/gate_clocks.tcl).
+tmn_check_clock_pins
+
 # Port budgets follow the built tree, so the SDC is read again before timing repair. The port
 # delays from before the tree go first, so that no port keeps a second, ideal one.
 foreach clock [all_clocks] {

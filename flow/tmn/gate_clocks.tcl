@@ -174,3 +174,36 @@ proc tmn_rehang_gates {} {
   }
   utl::info FLW 961 "Clock gates: [llength $moves] moved, $removed clock buffers left without load removed."
 }
+
+# Every memory clock pin and every gate's clock pin on a net behind no gate; stops the flow
+# otherwise
+proc tmn_check_clock_pins {} {
+  set block [ord::get_db_block]
+  set root_nets [tmn_root_nets]
+  set wrong {}
+  set checked 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set gate [string match ICG* [$master getName]]
+    if {![$master isBlock] && !$gate} continue
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$gate} {
+        if {$name ne "CLK"} continue
+      } else {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin "[$inst getName]/$name"]
+        if {$pin eq "" || ![get_property $pin is_clock]} continue
+      }
+      incr checked
+      if {![dict exists $root_nets [$iterm getNet]]} {
+        lappend wrong "[$inst getName]/$name on [[$iterm getNet] getName]"
+      }
+    }
+  }
+  foreach item $wrong { utl::warn FLW 965 "Clock pin behind a gate: $item" }
+  if {[llength $wrong]} {
+    utl::error FLW 966 "Clock pins: [llength $wrong] of $checked memory and gate clock pins are behind a clock gate."
+  }
+  utl::info FLW 967 "Clock pins: all $checked memory and gate clock pins are on nets behind no gate."
+}
