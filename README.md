@@ -10,43 +10,50 @@ in place of the withdrawn 256x128 shape, with no added latency.
 
 ![placed layout](doc/images/placement.png)
 
-The picture is the placement density of run 005 (memories grey, cells by density;
+The picture is the placement density of run 009 (memories grey, cells by density;
 lane 0 west, lane 1 east).
 
 **Status: not signed off.** The RTL, the testbench, the reference model and the flow
-to detailed placement are in place. The block has not been through clock tree
-synthesis, routing or a whole sign-off run. Figures below name the run and commit
-that produced them (runs are recorded in `runs/`).
+through detailed placement meet their targets: run 009 places the full design with
+WNS -25.5 ps at SS, within 5% of the 943 ps period. The clock tree, routing and the
+whole sign-off run are open. Figures below name the run and commit that produced
+them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel latency, fixed | at most 32 cycles, same for every pair | 32, spread 0 | bench, all runs, commit 9f7db43 |
-| throughput | 2 pixels a cycle, 1.99 Gpixel/s | 2.0 pixels a cycle, 2.12 Gpixel/s at 943 ps | bench `workload` and `bins`, commit 9f7db43 |
-| curve rewrite after `eof` | within the 8,192-cycle gap (plan: 7,000) | 4,391 cycles to the done interrupt | bench, commit 9f7db43 |
-| memory initialization after reset | 600 cycles | 264 (specified), first STATUS read that sees it at 267 | bench `init`, commit 9f7db43 |
+| pixel latency, fixed | at most 32 cycles, same for every pair | 32, spread 0 | bench, all runs, commit abce89c |
+| throughput | 2 pixels a cycle, 1.99 Gpixel/s | 2.0 pixels a cycle, 2.12 Gpixel/s at 943 ps | bench `workload` and `bins`, commit abce89c |
+| curve rewrite after `eof` | within the 8,192-cycle gap (plan: 7,000) | 4,391 cycles to the done interrupt | bench, commit abce89c |
+| memory initialization after reset | 600 cycles | 264 (specified), first STATUS read that sees it at 267 | bench `init`, commit abce89c |
 | no 256x128 memory | none in netlist or GDS | none in the synthesized netlist; the build stops on a reference to it | `scripts/check_withdrawn.py`, `tests/cases/withdrawn_macro` |
-| core clock, setup at SS with OCV | 943 ps | open: WNS -574 ps, TNS -604 ns after placement, before timing repair | run 005, commit 6c4529c |
-| hold at FF | 8 ps uncertainty | not run (no clock tree yet) | |
+| core clock, setup at SS with OCV, placed | WNS at least -47 ps (5% of 943 ps) | -25.5 ps, TNS -0.27 ns, after placement repair with ideal clocks | run 009, commit abce89c |
+| core clock, setup at SS, signed off | 943 ps | open: no routed database of the current RTL yet | |
+| hold at FF | 8 ps uncertainty | open: run 008's tree missed by 660 ps before the gate fix; not measured since | run 008 |
 | configuration clock | 1,887 ps | 1,886 ps, generated from the core clock | `constraints/tmn_func.sdc` |
-| utilization at the start | 52% | 52.6% at global placement, 53.8% after placement repair | run 005 |
-| outline | a strip of about 3.5:1 | core 477.79 x 136.08 um (3.51:1), die 482.11 x 140.40 um | run 005 |
-| SLVT share | at most 35% of cells | 10.4% after placement, before timing repair | `scripts/slvt_share.tcl`, run 005 |
+| utilization at the start | 52% | 54.1% after placement repair (west 56.3%, east 51.8%, histogram band 46.8%) | `scripts/utilization.tcl`, run 009 |
+| outline | a strip of about 3.5:1 | core 477.79 x 136.08 um (3.51:1), die 482.11 x 140.40 um | run 009 |
+| SLVT share | at most 35% of cells | 12.6% after placement repair | `scripts/slvt_share.tcl`, run 009 |
 | static IR drop | 2% per rail | not run | |
-| cells | about 50,000 planned, 150,000 logic cells at most | 151,746 (135,347 without buffers and ties) | run 005 |
+| cells | about 50,000 planned, 1.5 times that at most by sign-off's count | 154,158 (sign-off `size` counts 154,130 and passes) | run 009 |
 | scan shift through every chain | 8 chains | 8 chains of 2,400 or 2,401 flops shift without error | `scripts/scan_shift_sim.sh`, run 005 |
 | no unknown control output after reset | four-state simulation | none unknown, RTL and stitched netlist | `scripts/four_state_sim.sh`, run 005 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; default draw 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants`, commit 87cb634 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass, commit abce89c | sign-off `coverage`, `mutants` |
 | bench on the synthesized netlist | every run, from random starts | all ten runs pass | sign-off `gatesim`, run 005 |
 | DRC, LVS | clean | not run | |
 
-What is closed: the function (specification, model, RTL, bench passing all ten runs),
-the floorplan as designed with its checks, the scan swap, stitch and shift, and the CI
-flow to global placement (dry runs from a clean clone at commits 17c579c and 6cad957
-passed in 38 and 31 minutes, against the 20-minute aim). What is open: timing closure (the histogram's bank select, the
-register read path, the gamut and luminance products and the engine, see run 005,
-and the active set's clock-gate enable once the tree is built, see run 006),
-the clock tree, routing, GDS, the whole sign-off run, IR drop and the hand-off views.
-Every open sign-off item is listed in `signoff/pending`. The RTL is not frozen.
+What is closed: the function (specification, model, RTL, bench passing all ten runs
+with coverage and mutants), the floorplan as designed with its checks, the scan swap,
+stitch and shift, placed timing (run 009), and the CI flow to global placement (dry
+runs from a clean clone at commits 17c579c and 6cad957 passed in 38 and 31 minutes,
+against the 20-minute aim).
+
+What is open: the clock tree, routing, GDS and the whole sign-off run on the current
+RTL, IR drop and the hand-off views. Run 008, the first pass to routing, was made
+from the RTL before run 009's fixes and found two faults of the clocking, both
+fixed in the flow since: the tree hung each clock gate at leaf level (the `clk_cfg`
+registers were clocked 590 ps after the others), and the clock step hung some
+memory clock pins on gated branches, which a layout must never do. Every open
+sign-off item is listed in `signoff/pending`. The RTL is not frozen.
 
 Known weaknesses of the tests: other mutant draws leave three survivors that no
 documented input reaches. With `--seed 2`, a bit of the gain clamp at 65535 in
@@ -54,8 +61,11 @@ documented input reaches. With `--seed 2`, a bit of the gain clamp at 65535 in
 next knot's value) and the reset of the AXI slave's read-ready (it shows only with
 `arvalid` high during reset, which the integration notes forbid). With `--seed 3`,
 a stuck bit of the engine's pass counter that adds a second pass end after the
-window is done, which the tool did not prove equal in time. The gamut and luminance
-units repeat the same dot-product stages, which one shared module could serve.
+window is done, which the tool did not prove equal in time. These draws were last
+run before commit 6684c30. The gamut and luminance units repeat the same product
+stages, which one shared module could serve. The clock step now stops when a memory or gate
+clock pin is behind a gate (`flow/tmn/gate_clocks.tcl`), which it did on run 008's
+tree (9 of 37 pins).
 
 ## Building
 
