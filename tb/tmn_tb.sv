@@ -509,7 +509,8 @@ module tmn_tb;
     drain();
   endtask
 
-  // Black, full scale, out of gamut, BT.2020 primaries on a BT.709 wall, a 1,000 cd/m2 wall, saturating and random matrices
+  // Black, full scale, out of gamut, BT.2020 primaries on a BT.709 wall, a 1,000 cd/m2 wall, saturating and random matrices,
+  // black levels of 0, 1,000 and 32,768
   task automatic test_extremes();
     set_t s;
     pair_t p;
@@ -545,7 +546,9 @@ module tmn_tb;
         3: begin
           s.g.peak = PEAK_DEFAULT;
           s.g.knee = KNEE_DEFAULT;
-          s.g.black = BLACK_DEFAULT;
+          // a black level whose leading one is bit 15 with bits 14:12 clear, which only
+          // the top bit of its octave's nibble marks in the log code
+          s.g.black = 24'h00_8000;
           s.g.luma[0] = 16'h7FFF;
           s.g.luma[1] = 16'h7FFF;
         end

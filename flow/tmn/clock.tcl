@@ -49,43 +49,8 @@ foreach pin $register_pins { set total [expr {$total + [get_property $pin arriva
 set mean [expr {$total / [llength $register_pins]}]
 set target [expr {$mean - $::env(TMN_BANK_CLOCK_LEAD_PS)}]
 
-# Nets of the root tree (behind no clock gate), by their driver's arrival and place
-set candidates {}
-foreach net [dict keys [tmn_root_nets]] {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
-    set pin [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"]
-    if {![on_core_clock $pin]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend candidates [list $net [get_property $pin arrival_max_rise] $x $y]
-  }
-}
-
-# Each memory clock pin joins the nearest net whose arrival is closest to the target. A micron
-# of distance counts like half a picosecond of arrival.
-set dbu [$block getDbUnitsPerMicron]
-foreach bank $::tmn_bank_clocks {
-  lassign $bank iterm old_net
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_cost 1e9
-  foreach candidate $candidates {
-    lassign $candidate net arrival net_x net_y
-    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-    if {$cost < $best_cost} {
-      set best $candidate
-      set best_cost $cost
-    }
-  }
-  if {$best eq ""} { utl::error FLW 941 "No tree net of clk_core for [[$iterm getInst] getName]." }
-  lassign $best net arrival
-  $iterm connect $net
-  utl::info FLW 942 [format "Clock: %s/%s on %s, driver arrival %.0f ps against a register mean of %.0f ps." \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $arrival $mean]
-}
+# Each memory's clock pins join one root tree net near it (flow/tmn/gate_clocks.tcl).
+tmn_hang_memories $::tmn_bank_clocks $target $mean
 
 # No memory clock pin and no gate may be behind a gate (flow/tmn/gate_clocks.tcl).
 tmn_check_clock_pins
@@ -100,13 +65,15 @@ set ::clock_tree_built 1
 read_sdc $::env(TMN_SDC)
 estimate_parasitics -placement
 # The setup repair is bounded like the placement repair (flow/tmn/place_repair.tcl); hold is
-# repaired in full.
+# repaired in a call of its own with no bound, since in run 009 the bound stopped it after 199
+# buffers with 9,447 endpoints failing.
 if {[info exists ::env(TMN_CTS_ITERATIONS)]} {
   set iterations $::env(TMN_CTS_ITERATIONS)
 } else {
   set iterations 600
 }
-repair_timing_helper -max_iterations $iterations
+repair_timing_helper -setup -max_iterations $iterations
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -207,3 +207,51 @@ proc tmn_check_clock_pins {} {
   }
   utl::info FLW 967 "Clock pins: all $checked memory and gate clock pins are on nets behind no gate."
 }
+
+# Memory clock pins hung on the root tree: each memory's pins join one net whose driver arrives
+# nearest the target, counting a micron of distance to the driver as 2 ps, and no net takes
+# more than one memory. At 0.5 ps a micron (run 009) nets picked up memories tens of microns
+# away and their other leaves came up to 290 ps late.
+proc tmn_hang_memories {bank_clocks target mean} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach net [dict keys [tmn_root_nets]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      set pin [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found x y
+      lappend candidates [list $net [get_property $pin arrival_max_rise] $x $y]
+    }
+  }
+  # pins by memory
+  set memories {}
+  foreach bank $bank_clocks {
+    set iterm [lindex $bank 0]
+    dict lappend memories [[$iterm getInst] getName] $iterm
+  }
+  set taken {}
+  dict for {name iterms} $memories {
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set best ""
+    set best_cost 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival net_x net_y
+      if {[dict exists $taken $net]} continue
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $target) + 2.0 * $distance}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} { utl::error FLW 941 "No root tree net left for $name." }
+    lassign $best net arrival net_x net_y
+    dict set taken $net 1
+    foreach iterm $iterms { $iterm connect $net }
+    utl::info FLW 942 [format "Clock: %s on %s, driver arrival %.0f ps at %.0f um, against a register mean of %.0f ps." \
+      $name [$net getName] $arrival [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}] $mean]
+  }
+}
