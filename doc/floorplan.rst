@@ -115,9 +115,12 @@ step (``flow/tmn/gate_clocks.tcl``) moves each gate's clock pin to the tree net
 whose arrival is the mean of the ungated registers less the delay of the gate's own
 branch, and removes the buffers that then drive nothing. The clock step
 (``flow/tmn/clock.tcl``) also takes the macro clock pins off the stock macro tree and
-hangs each on the register tree's net whose arrival is nearest 50 ps before the
-registers' mean, so the knot and histogram reads get more of the cycle and the bank
-inputs get hold margin.
+hangs each memory on one net of the root tree, behind no gate, whose driver arrives
+nearest 50 ps before the registers' mean, a micron of distance to the driver
+counting as 2 ps and no net taking two memories, so the knot and histogram reads get
+more of the cycle and the bank inputs get hold margin. At 0.5 ps a micron (run 009)
+nets picked up memories up to 49 um away and their other leaves came 290 ps late.
+The step then stops if any memory or gate clock pin is behind a gate.
 After the tree is built the SDC is read again, so that the port budgets follow the
 real clock arrival, and timing is repaired at the slow and fast corners. The tree
 of the full design has not been built in a recorded run yet.
