@@ -86,4 +86,48 @@ half 56.3%, east half 51.8%, histogram band 46.8%. SLVT is 12.6% of 149,695 cell
 (``scripts/slvt_share.tcl``). The density picture in ``doc/images/placement.png`` is
 this run's.
 
-The run goes on to the tree and routing in the same folder (``make final``).
+Clock tree and global route
+---------------------------
+
+The run went on in the same folder (``make final``, six threads) with the clock step
+of commit d6a3e73: the gates moved up the tree, the memory clock pins on nets
+behind no gate, chosen at 0.5 ps a micron, and the check that no such pin is behind
+a gate (it passed: 37 pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - clock tree and repair
+     - 27 min
+     - setup WNS -211 ps after the tree, -15.6 ps after repair (TNS -0.47 ns, 8
+       endpoints); hold -412 ps, 9,447 endpoints, 199 hold buffers
+   * - global route
+     - 14 min of pin access, 4 min of routing
+     - no overflow on any layer; 1,331,791 um of wire; setup WNS -187 ps, TNS
+       -24.6 ns, hold WNS -459 ps, TNS -81.7 ns with global-route parasitics
+
+Three causes stand out at global route (``reports/.../5_global_route.rpt``):
+
+* Hold: a memory's clock pins hung on a tree net 49 um away, and that net's other
+  leaves came 290 ps late (``clkbuf_leaf_140_clk_regs``), so the registers behind
+  them missed hold by up to 292 ps at FF. The hold repair was also stopped by the
+  setup repair's iteration bound after 199 buffers. Both are fixed in the clock step
+  (commit bcad87f) and tried in run 010.
+* Setup, -187 ps: the staged set's gate enable takes ``reset_q`` at the end of the
+  buffer chain that spreads it to 2,600 registers (five levels of ``BUFx3`` with ten
+  loads each, 935 ps). A register copy of ``reset_q`` for the gate alone is the
+  next RTL fix.
+* Setup, -164 ps: the register read mux from the staged set to ``s_axil_rdata``. The
+  staged set is now on ``clk`` (``tmn_regs``), so that path has one core cycle where
+  it had a ``clk_cfg`` cycle.
+
+Scan-input paths across clocks (for example ``u_regs.win_cfg[300]`` to
+``u_axil.reg_rd_addr[3]/SI``, -179 ps) are timed in the flow because its SDC
+leaves ``scan_en`` free so that shift paths get hold repair; sign-off's functional
+mode holds ``scan_en`` at 0 and does not time them.
+
+Detailed routing was started on this database as it is, as the first full pass of
+the current RTL, with the hold and setup misses above left in.
