@@ -100,11 +100,21 @@ are beside this table.
      - ``008-first-full-pass.rst``
    * - 009
      - abce89c
-     - detailed placement with repair; tree started
-     - **-25.5** (ideal, after placement repair)
-     - -271
-     - not run
-     - not run
+     - detailed route started; placement, tree and global route recorded
+     - **-25.5** (ideal, after placement repair); -15.6 after the tree; -187 at global route
+     - -271; -471 after the tree; -24,559 at global route
+     - -412 after the tree, -459 at global route
+     - none
      - not run
      - 35,162 (54.1%)
      - ``009-placement-at-target.rst``
+   * - 010
+     - abce89c
+     - clock tree on run 009's placement, clock step reworked
+     - -30.5 after the tree and repair
+     - -1,590
+     - -151 at FF after 185 hold buffers
+     - not run
+     - not run
+     -
+     - ``010-clock-step-rework.rst``

@@ -15,8 +15,10 @@ lane 0 west, lane 1 east).
 
 **Status: not signed off.** The RTL, the testbench, the reference model and the flow
 through detailed placement meet their targets: run 009 places the full design with
-WNS -25.5 ps at SS, within 5% of the 943 ps period. The clock tree, routing and the
-whole sign-off run are open. Figures below name the run and commit that produced
+WNS -25.5 ps at SS, within 5% of the 943 ps period. After the clock tree, setup is
+within 31 ps (run 010) but hold misses by 151 ps at FF, and at global route (run 009,
+no overflow) setup reads -187 ps. Detailed routing, the GDS and the whole sign-off
+run are open. Figures below name the run and commit that produced
 them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
@@ -27,8 +29,9 @@ them (runs are recorded in `runs/`).
 | memory initialization after reset | 600 cycles | 264 (specified), first STATUS read that sees it at 267 | bench `init`, commit abce89c |
 | no 256x128 memory | none in netlist or GDS | none in the synthesized netlist; the build stops on a reference to it | `scripts/check_withdrawn.py`, `tests/cases/withdrawn_macro` |
 | core clock, setup at SS with OCV, placed | WNS at least -47 ps (5% of 943 ps) | -25.5 ps, TNS -0.27 ns, after placement repair with ideal clocks | run 009, commit abce89c |
-| core clock, setup at SS, signed off | 943 ps | open: no routed database of the current RTL yet | |
-| hold at FF | 8 ps uncertainty | open: run 008's tree missed by 660 ps before the gate fix; not measured since | run 008 |
+| core clock, setup at SS after the tree | 943 ps | -30.5 ps, TNS -1.59 ns, placement parasitics | run 010 |
+| core clock, setup at SS, signed off | 943 ps | open: -187 ps at global route (run 009); no routed database yet | |
+| hold at FF | 8 ps uncertainty | open: -151 ps after the tree and hold repair, on scan hops between the two clocks | run 010 |
 | configuration clock | 1,887 ps | 1,886 ps, generated from the core clock | `constraints/tmn_func.sdc` |
 | utilization at the start | 52% | 54.1% after placement repair (west 56.3%, east 51.8%, histogram band 46.8%) | `scripts/utilization.tcl`, run 009 |
 | outline | a strip of about 3.5:1 | core 477.79 x 136.08 um (3.51:1), die 482.11 x 140.40 um | run 009 |
@@ -43,17 +46,26 @@ them (runs are recorded in `runs/`).
 
 What is closed: the function (specification, model, RTL, bench passing all ten runs
 with coverage and mutants), the floorplan as designed with its checks, the scan swap,
-stitch and shift, placed timing (run 009), and the CI flow to global placement (dry
-runs from a clean clone at commits 17c579c and 6cad957 passed in 38 and 31 minutes,
+stitch and shift, placed timing (run 009), and the CI flow to global placement (a dry
+run from a clean clone with an empty HOME at commit e1ea12a passed in 21 min 52 s,
 against the 20-minute aim).
 
-What is open: the clock tree, routing, GDS and the whole sign-off run on the current
-RTL, IR drop and the hand-off views. Run 008, the first pass to routing, was made
+What is open: hold after the tree, setup at global route, detailed routing, the GDS
+and the whole sign-off run, IR drop and the hand-off views. Runs 009 and 010 name
+the causes and next fixes: the staged set's gate enable at the end of the reset's
+buffer tree (a kept register copy for the gates is in the RTL since), the register
+read path with one core cycle, and scan hops between `clk_core` and `clk_cfg`
+registers, which hold repair cannot mend without breaking setup. Run 008, the first pass to routing, was made
 from the RTL before run 009's fixes and found two faults of the clocking, both
 fixed in the flow since: the tree hung each clock gate at leaf level (the `clk_cfg`
 registers were clocked 590 ps after the others), and the clock step hung some
 memory clock pins on gated branches, which a layout must never do. Every open
-sign-off item is listed in `signoff/pending`. The RTL is not frozen.
+sign-off item is listed in `signoff/pending`. The RTL is not frozen: the register
+read path and the scan order still call for changes, so the outline at 52% is not
+locked. From run 009's synthesized area of 33,120 um2 (19,637 um2 of standard cells,
+13,483 um2 of memories), 52% at 3.5:1 gives a core of 475.63 x 133.92 um and a die
+of 479.95 x 138.24 um (`make core-size`); runs 008 to 010 use the core of
+477.79 x 136.08 um sized from an earlier 33,811 um2.
 
 Known weaknesses of the tests: other mutant draws leave three survivors that no
 documented input reaches. With `--seed 2`, a bit of the gain clamp at 65535 in
