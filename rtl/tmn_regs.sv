@@ -123,17 +123,9 @@ module tmn_regs
   // to spread across the strip. The shortest reset covers several clk_cfg edges, and
   // no write reaches the staged set in the first clk_cfg cycle after a reset.
   logic reset_q;
-  logic reset_gate_q;
 
   always_ff @(posedge clk) begin
     reset_q <= ~rst_n;
-  end
-
-  // The same register once more, kept apart, for the two gates' enables and the update
-  // handshake alone: behind the buffer tree that spreads reset_q, the staged gate's
-  // enable missed setup by 187 ps (run 009).
-  (* keep *) always_ff @(posedge clk) begin
-    reset_gate_q <= ~rst_n;
   end
 
   // The staged set is clocked only for a write or a reset, at clk_cfg edges. Its gate
@@ -144,7 +136,7 @@ module tmn_regs
 
   tmn_clock_gate u_staged_gate (
     .clk         (clk),
-    .enable      (cfg_enable & (reg_wr | reset_gate_q)),
+    .enable      (cfg_enable & (reg_wr | reset_q)),
     .test_enable (scan_en),
     .gated_clk   (staged_clk)
   );
@@ -246,7 +238,7 @@ module tmn_regs
   // a sof pair in stage 0 while an update is pending. The gate's enable comes straight
   // from registers beside it: copy_q is that condition formed a cycle ahead, from the
   // pixel ports (which load stage 0) and from the next values of the request and its
-  // acknowledge, and reset_gate_q is the reset a cycle late.
+  // acknowledge, and reset_q is the reset a cycle late.
   logic copy;
   logic copy_next;
   logic copy_q;
@@ -257,7 +249,7 @@ module tmn_regs
   always_comb begin
     request_next = update_request;
     if (cfg_enable) begin
-      if (reset_gate_q) begin
+      if (reset_q) begin
         request_next = 1'b0;
       end else if (reg_wr & write_ctrl & reg_wr_strb[0] & reg_wr_data[1] & ~update_pending) begin
         request_next = ~update_request;
@@ -265,7 +257,7 @@ module tmn_regs
     end
   end
 
-  assign ack_next = (copy_q | reset_gate_q) ? update_request : update_ack;
+  assign ack_next = (copy_q | reset_q) ? update_request : update_ack;
   assign copy_next = rst_n & sof_next & (request_next ^ ack_next);
 
   always_ff @(posedge clk) begin
@@ -276,7 +268,7 @@ module tmn_regs
 
   tmn_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (copy_q | reset_gate_q),
+    .enable      (copy_q | reset_q),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -285,7 +277,6 @@ module tmn_regs
   always @(posedge clk) begin
     if (rst_n && !reset_q) begin
       assert (copy_q == (sof_pair & update_pending));
-      assert (reset_gate_q == reset_q);
     end
   end
 

@@ -35,7 +35,9 @@ bound applied: the worst endpoints are scan inputs on hops between ``clk_core`` 
 ``clk_cfg`` registers (for example ``u_axil.reg_rd_addr[3]/SI``), which the flow
 times for setup as well because its SDC leaves ``scan_en`` free, so a hold buffer
 there would break setup. The next steps are a stitch that keeps each chain's
-``clk_cfg`` registers together, and the register copy of ``reset_q`` for the
-gates (in the RTL since run 009's global route).
+``clk_cfg`` registers together, and a kept register copy of ``reset_q`` for the
+gates (run 009). That RTL change passed the bench, coverage and mutants here but
+was not committed, since no clean-checkout CI run could be made beside the
+running detailed route.
 
 This database was not routed.

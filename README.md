@@ -53,7 +53,7 @@ against the 20-minute aim).
 What is open: hold after the tree, setup at global route, detailed routing, the GDS
 and the whole sign-off run, IR drop and the hand-off views. Runs 009 and 010 name
 the causes and next fixes: the staged set's gate enable at the end of the reset's
-buffer tree (a kept register copy for the gates is in the RTL since), the register
+buffer tree (the next RTL fix: a kept register copy of the reset for the gates), the register
 read path with one core cycle, and scan hops between `clk_core` and `clk_cfg`
 registers, which hold repair cannot mend without breaking setup. Run 008, the first pass to routing, was made
 from the RTL before run 009's fixes and found two faults of the clocking, both
