@@ -47,7 +47,7 @@ them (runs are recorded in `runs/`).
 What is closed: the function (specification, model, RTL, bench passing all ten runs
 with coverage and mutants), the floorplan as designed with its checks, the scan swap,
 stitch and shift, placed timing (run 009), and the CI flow to global placement (a dry
-run from a clean clone with an empty HOME at commit e1ea12a passed in 21 min 52 s,
+run from a clean clone with an empty HOME at commit 7c370df passed in 23 min 26 s beside a detailed route (21 min 52 s at e1ea12a),
 against the 20-minute aim).
 
 What is open: hold after the tree, setup at global route, detailed routing, the GDS
