@@ -58,9 +58,44 @@ proc tmn_root_nets {} {
   return $root_nets
 }
 
+# Root tree nets driven by a buffer, each with its driver's arrival and place: the nets a
+# gate or a memory may move onto
+proc tmn_root_drivers {root_nets} {
+  set candidates {}
+  foreach net [dict keys $root_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      set pin [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found x y
+      lappend candidates [list $net [get_property $pin arrival_max_rise] $x $y]
+    }
+  }
+  return $candidates
+}
+
+# The candidate whose arrival is nearest the target, a micron of distance from (x, y) to its
+# driver counting as weight ps; nets in skip are passed over. Empty when none is left.
+proc tmn_nearest {candidates x y target weight skip} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net arrival net_x net_y
+    if {[dict exists $skip $net]} continue
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $target) + $weight * $distance}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 proc tmn_rehang_gates {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
@@ -83,18 +118,7 @@ proc tmn_rehang_gates {} {
   set register_mean [expr {$total / $count}]
   utl::info FLW 963 [format "Clock gates: %d registers behind no gate, mean clock arrival %.0f ps." $count $register_mean]
   set root_nets [tmn_root_nets]
-  # root tree nets with their driver's arrival and place
-  set candidates {}
-  foreach net [dict keys $root_nets] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      if {![tmn_is_clock_buffer $driver]} continue
-      set pin [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"]
-      lassign [$iterm getAvgXY] found x y
-      lappend candidates [list $net [get_property $pin arrival_max_rise] $x $y]
-    }
-  }
+  set candidates [tmn_root_drivers $root_nets]
   set moves {}
   foreach gate $gates {
     lassign [tmn_gate_branch $gate] sinks nets
@@ -119,18 +143,9 @@ proc tmn_rehang_gates {} {
     set branch [expr {$total / $count - $gate_arrival}]
     set target [expr {$register_mean - $branch}]
     lassign [$clock_iterm getAvgXY] found x y
-    set best ""
-    set best_cost 1e9
-    foreach candidate $candidates {
-      lassign $candidate net arrival net_x net_y
-      if {[lsearch -exact $nets $net] >= 0} continue
-      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-      if {$cost < $best_cost} {
-        set best $candidate
-        set best_cost $cost
-      }
-    }
+    set branch_nets {}
+    foreach net $nets { dict set branch_nets $net 1 }
+    set best [tmn_nearest $candidates $x $y $target 0.5 $branch_nets]
     if {$best eq ""} continue
     lappend moves [list $gate $clock_iterm [lindex $best 0] [lindex $best 1] $gate_arrival $branch $target]
   }
@@ -213,19 +228,8 @@ proc tmn_check_clock_pins {} {
 # more than one memory. At 0.5 ps a micron (run 009) nets picked up memories tens of microns
 # away and their other leaves came up to 290 ps late.
 proc tmn_hang_memories {bank_clocks target mean} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set candidates {}
-  foreach net [dict keys [tmn_root_nets]] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} continue
-      set pin [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"]
-      lassign [$iterm getAvgXY] found x y
-      lappend candidates [list $net [get_property $pin arrival_max_rise] $x $y]
-    }
-  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set candidates [tmn_root_drivers [tmn_root_nets]]
   # pins by memory
   set memories {}
   foreach bank $bank_clocks {
@@ -235,18 +239,7 @@ proc tmn_hang_memories {bank_clocks target mean} {
   set taken {}
   dict for {name iterms} $memories {
     lassign [[lindex $iterms 0] getAvgXY] found x y
-    set best ""
-    set best_cost 1e9
-    foreach candidate $candidates {
-      lassign $candidate net arrival net_x net_y
-      if {[dict exists $taken $net]} continue
-      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-      set cost [expr {abs($arrival - $target) + 2.0 * $distance}]
-      if {$cost < $best_cost} {
-        set best $candidate
-        set best_cost $cost
-      }
-    }
+    set best [tmn_nearest $candidates $x $y $target 2.0 $taken]
     if {$best eq ""} { utl::error FLW 941 "No root tree net left for $name." }
     lassign $best net arrival net_x net_y
     dict set taken $net 1
