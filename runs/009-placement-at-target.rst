@@ -109,6 +109,18 @@ a gate (it passed: 37 pins).
      - no overflow on any layer; 1,331,791 um of wire; setup WNS -187 ps, TNS
        -24.6 ns, hold WNS -459 ps, TNS -81.7 ns with global-route parasitics
 
+Congestion at the end of global routing (``GRT-0096``, the flow's log of step
+``5_1_grt``)::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2       1374843   605526     44.04%    0 / 0 / 0
+    M3       1866509   482826     25.87%    0 / 0 / 0
+    M4       1439721   426656     29.63%    0 / 0 / 0
+    M5       1429596    92090      6.44%    0 / 0 / 0
+    M6       1101144   226174     20.54%    0 / 0 / 0
+    M7       1111092     4457      0.40%    0 / 0 / 0
+    Total    8322905  1837729     22.08%    0 / 0 / 0
+
 Three causes stand out at global route (``reports/.../5_global_route.rpt``):
 
 * Hold: a memory's clock pins hung on a tree net 49 um away, and that net's other
