@@ -118,28 +118,52 @@ module tmn_regs
     end
   end
 
-  // The reset a core cycle late. It resets the staged set and opens the active set's
-  // gate, so that those 2,600 registers each see it from a register, with a whole cycle
-  // to spread across the strip. The shortest reset covers several clk_cfg edges, and
-  // no write reaches the staged set in the first clk_cfg cycle after a reset.
+  // The reset a core cycle late. It resets the staged set and, through its copy below,
+  // opens the active set's gate, so that those 2,600 registers each see it from a
+  // register, with a whole cycle to spread across the strip. The shortest reset covers
+  // several clk_cfg edges, and no write reaches the staged set in the first clk_cfg
+  // cycle after a reset.
   logic reset_q;
 
   always_ff @(posedge clk) begin
     reset_q <= ~rst_n;
   end
 
+  // A kept copy of reset_q for the two gate enables and the update handshake. reset_q
+  // itself reaches the 2,600 staged registers through a buffer tree, and at global route
+  // the staged gate's enable came at the end of that tree (run 009).
+  logic reset_gate_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_gate_q <= ~rst_n;
+  end
+
+  always @(posedge clk) begin
+    assert (reset_gate_q == reset_q);
+  end
+
   // The staged set is clocked only for a write or a reset, at clk_cfg edges. Its gate
   // takes clk itself and opens in the core cycles that end with a clk_cfg edge, so
   // that it sits one gate from the clock root like every other gate: behind the
   // clk_cfg gate, its registers were clocked 660 ps after the rest (run 008).
+  logic staged_open;
   logic staged_clk;
+
+  assign staged_open = cfg_enable & (reg_wr | reset_gate_q);
 
   tmn_clock_gate u_staged_gate (
     .clk         (clk),
-    .enable      (cfg_enable & (reg_wr | reset_q)),
+    .enable      (staged_open),
     .test_enable (scan_en),
     .gated_clk   (staged_clk)
   );
+
+  // Every edge that this gate passes is a clk_cfg edge, since cfg_enable is the clk_cfg
+  // gate's own enable. The functional constraints rest on this: they give the paths from
+  // the staged set and the interrupt enables to clk_cfg registers a whole clk_cfg period.
+  always @(posedge clk) begin
+    assert (!staged_open || cfg_enable);
+  end
 
   always_ff @(posedge staged_clk) begin
     if (reset_q) begin
@@ -238,7 +262,7 @@ module tmn_regs
   // a sof pair in stage 0 while an update is pending. The gate's enable comes straight
   // from registers beside it: copy_q is that condition formed a cycle ahead, from the
   // pixel ports (which load stage 0) and from the next values of the request and its
-  // acknowledge, and reset_q is the reset a cycle late.
+  // acknowledge, and reset_gate_q is the reset a cycle late.
   logic copy;
   logic copy_next;
   logic copy_q;
@@ -249,7 +273,7 @@ module tmn_regs
   always_comb begin
     request_next = update_request;
     if (cfg_enable) begin
-      if (reset_q) begin
+      if (reset_gate_q) begin
         request_next = 1'b0;
       end else if (reg_wr & write_ctrl & reg_wr_strb[0] & reg_wr_data[1] & ~update_pending) begin
         request_next = ~update_request;
@@ -257,7 +281,7 @@ module tmn_regs
     end
   end
 
-  assign ack_next = (copy_q | reset_q) ? update_request : update_ack;
+  assign ack_next = (copy_q | reset_gate_q) ? update_request : update_ack;
   assign copy_next = rst_n & sof_next & (request_next ^ ack_next);
 
   always_ff @(posedge clk) begin
@@ -268,7 +292,7 @@ module tmn_regs
 
   tmn_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (copy_q | reset_q),
+    .enable      (copy_q | reset_gate_q),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );

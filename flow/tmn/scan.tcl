@@ -44,8 +44,12 @@ if {!$placed} {
 }
 
 # Stitch
-# Chain i takes the i-th band of flops from the south, in columns from west to east, each column
-# walked up and down in turn. QN feeds the next SI, so a chain inverts at every stage.
+# Chain i takes the i-th band of flops from the south. Within the band the flops are taken by
+# clock domain, the ungated clock first and then each clock gate's flops, and each domain in
+# columns from west to east, each column walked up and down in turn. QN feeds the next SI, so a
+# chain inverts at every stage. The gated branches are clocked apart from the rest by up to about
+# 100 ps, and a walk by place alone crossed between domains at thousands of stages, each a hold
+# check on a shift path (run 010); by domain, a chain crosses at most once per gate.
 if {[llength $plain_flops]} {
   utl::error FLW 912 "[llength $plain_flops] flops are not scan flops, first [[lindex $plain_flops 0] getName]."
 }
@@ -62,6 +66,18 @@ foreach inst $scan_flops {
 set located [lsort -integer -index 1 $located]
 set total [llength $located]
 
+# Clock domain of a flop: the clock gate that drives its CLK net, or "" for the ungated clock
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -76,22 +92,24 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
-  set band {}
+  set domains {}
   foreach item [lrange $located $first $last] {
     lassign $item x y inst
-    lappend band [list [expr {$x / $column}] $y $inst]
-  }
-  set order {}
-  foreach item [lsort -integer -index 0 $band] {
-    dict lappend order [lindex $item 0] $item
+    dict lappend domains [clock_domain $inst] [list [expr {$x / $column}] $y $inst]
   }
   set walk {}
-  set upward 1
-  dict for {index items} $order {
-    set items [lsort -integer -index 1 $items]
-    if {!$upward} { set items [lreverse $items] }
-    foreach item $items { lappend walk [lindex $item 2] }
-    set upward [expr {!$upward}]
+  foreach domain [lsort [dict keys $domains]] {
+    set order {}
+    foreach item [lsort -integer -index 0 [dict get $domains $domain]] {
+      dict lappend order [lindex $item 0] $item
+    }
+    set upward 1
+    dict for {index items} $order {
+      set items [lsort -integer -index 1 $items]
+      if {!$upward} { set items [lreverse $items] }
+      foreach item $items { lappend walk [lindex $item 2] }
+      set upward [expr {!$upward}]
+    }
   }
 
   # scan_in[i] drives the first SI directly
@@ -140,7 +158,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
-  utl::info FLW 914 "Scan: chain $chain has [llength $walk] flops."
+  utl::info FLW 914 "Scan: chain $chain has [llength $walk] flops in [dict size $domains] clock domains."
 }
 close $report
 
