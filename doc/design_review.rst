@@ -9,8 +9,8 @@ The cases below were found by reading the architecture plan against the
 requirements and working concrete cases through it step by step. R1 to R9 come
 from the first reading and R10 to R14 from a second one. Their fixes are now part
 of the specification or of the integration notes, and no requirement was relaxed
-for them. R15 was found by the testbench, and R16 and R17 by the layout runs; their
-fixes are in the RTL alone.
+for them. R15 was found by the testbench, and R16 to R19 by the layout runs; their
+fixes are in the RTL alone, and R19's also in the functional constraints.
 
 The status of a case is the result of the tests and runs named in its last
 column. Bench runs are named by their ``+test=`` argument, and model tests by
@@ -224,6 +224,27 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        forwarded (Specification, Histogram).
      - ``+test=bins`` and ``+test=workload``, whose frames repeat bins at
        distances of one and two pairs; run 007 for the failing case
+   * - R18
+     - The late reset ``reset_q`` resets the 2,600 staged registers and also
+       opened both configuration gates. At global route the staged gate's
+       enable came at the end of the reset's buffer tree, 187 ps late.
+     - high
+     - A kept copy of the late reset drives the two gate enables, the update
+       request and its acknowledge (Specification, Register sets, unchanged).
+     - an assertion in ``tmn_regs`` that the copy equals ``reset_q`` in every
+       cycle, in every bench run; run 009 for the failing case
+   * - R19
+     - With the staged set's gate on ``clk``, the timer gave the register
+       reads one core cycle from the staged set to the read data register on
+       ``clk_cfg``, though the staged set only changes at ``clk_cfg`` edges.
+       The read mux over 2,600 bits missed by 164 ps at global route.
+     - medium
+     - The staged gate's enable includes ``cfg_enable``, the ``clk_cfg``
+       gate's own enable, so its paths to ``clk_cfg`` registers are a
+       multicycle path of two core cycles in the functional constraints.
+     - an assertion in ``tmn_regs`` that the staged gate opens only with
+       ``cfg_enable``, in every cycle of every bench run (seen to fail with
+       ``cfg_enable`` taken out of the enable); run 009 for the failing case
 
 The same readings found these parts of the plan sound: the 32-cycle stage sum,
 the curve and histogram capacity per lane, one bank read per pixel per lane, the
