@@ -125,13 +125,14 @@ module tmn_regs
   // cycle after a reset.
   logic reset_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= ~rst_n;
   end
 
-  // A kept copy of reset_q for the two gate enables and the update handshake. reset_q
-  // itself reaches the 2,600 staged registers through a buffer tree, and at global route
-  // the staged gate's enable came at the end of that tree (run 009).
+  // A copy of reset_q for the two gate enables and the update handshake. reset_q itself
+  // reaches the 2,600 staged registers through a buffer tree, and at global route the
+  // staged gate's enable came at the end of that tree (run 009). Both are kept, since
+  // synthesis otherwise merges the two into one register (run 011).
   logic reset_gate_q;
 
   (* keep *) always_ff @(posedge clk) begin
