@@ -50,9 +50,9 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan
 # The core is a strip of about 3.5:1, sized from the synthesized area at 52% utilization
-# ('make core-size'). These figures come from the synthesized area of the frozen RTL, 33,105 um2
-# (run 011), and are the locked outline: core 475.362 x 133.92 um, die 479.682 x 138.24 um.
-export CORE_WIDTH ?= 475.362
+# ('make core-size'). These figures come from the synthesized area of the frozen RTL, 33,092 um2
+# (run 011), and are the locked outline: core 475.200 x 133.92 um, die 479.52 x 138.24 um.
+export CORE_WIDTH ?= 475.200
 export CORE_HEIGHT ?= 133.92
 # The floorplan puts the core on whole rows (0.27 um) and place_macro puts each memory's pins on
 # the M4 tracks (0.048 um). A margin and a core height that are multiples of 2.16 um satisfy both,
