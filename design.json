@@ -80,7 +80,8 @@
   "flow": {
     "config": "flow/tmn/config.mk",
     "sdc": [
-      "constraints/tmn_func.sdc"
+      "constraints/tmn_func.sdc",
+      "constraints/tmn_func_paths.sdc"
     ]
   },
   "goal": null,

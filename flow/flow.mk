@@ -13,7 +13,7 @@ TMN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TMN_DONT_USE)'
 TMN_RESULTS = $(abspath $(TMN_WORK))/results/asap7/tmn/base
 
-.PHONY: kit synth floorplan place cts route final ci-place check-floorplan core-size test-withdrawn-macro clean-flow
+.PHONY: kit synth floorplan place cts route eco final ci-place check-floorplan core-size test-withdrawn-macro clean-flow
 
 # Run-time memory list, rebuilt on every call so that it always follows the installed kit
 kit:
@@ -36,8 +36,24 @@ cts: synth
 route: synth
 	$(TMN_ORFS) route
 
+# Routing, the timing ECO on the routed database, then fill, the final report and the GDS
 final: synth
+	$(TMN_ORFS) route
+	$(MAKE) --no-print-directory eco
 	$(TMN_ORFS) finish
+
+# Timing ECO (flow/tmn/eco.tcl). A router result newer than the last ECO is kept as
+# 5_2_route_pre_eco.odb, which the ECO reads, so that the stage runs again from the same start
+# whenever the script's content changes. The stamp holds the script's checksum.
+TMN_ECO_STAMP = $(TMN_RESULTS)/5_2_eco.done
+eco:
+	if [ ! -f $(TMN_ECO_STAMP) ] || [ $(TMN_RESULTS)/5_2_route.odb -nt $(TMN_ECO_STAMP) ]; then \
+	  cp -p $(TMN_RESULTS)/5_2_route.odb $(TMN_RESULTS)/5_2_route_pre_eco.odb; rm -f $(TMN_ECO_STAMP); \
+	fi
+	if [ "$$(cat $(TMN_ECO_STAMP) 2>/dev/null)" != "$$(sha1sum < flow/tmn/eco.tcl)" ]; then \
+	  $(TMN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tmn/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	    && sha1sum < flow/tmn/eco.tcl > $(TMN_ECO_STAMP); \
+	fi
 
 # CI: through global placement, which ends with the scan stitch and the placement checks. The
 # stage reports are left out there, which saves minutes a stage and changes no result.

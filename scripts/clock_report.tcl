@@ -12,7 +12,7 @@ set odb_file build/tmn/results/asap7/tmn/base/6_final.odb
 if {[info exists ::env(TMN_ODB)]} {
   set odb_file $::env(TMN_ODB)
 }
-foreach file [list $odb_file constraints/tmn_func.sdc] {
+foreach file [list $odb_file constraints/tmn_func.sdc constraints/tmn_func_paths.sdc] {
   if {![file exists $file]} {
     puts "clock: FAIL, $file not found"
     exit 1
@@ -34,6 +34,7 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_db $odb_file
 read_sdc constraints/tmn_func.sdc
+read_sdc constraints/tmn_func_paths.sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics

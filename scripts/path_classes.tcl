@@ -1,5 +1,5 @@
 # Worst setup path of each path class of the plan, on a placed or routed database
-# usage: TMN_ODB=DB.odb TMN_SDC=constraints/tmn_func.sdc [TMN_SPEF=F.spef] openroad -exit -no_init -no_splash scripts/path_classes.tcl
+# usage: TMN_ODB=DB.odb TMN_SDC=constraints/tmn_func.sdc [TMN_SDC_PATHS=constraints/tmn_func_paths.sdc] [TMN_SPEF=F.spef] openroad -exit -no_init -no_splash scripts/path_classes.tcl
 foreach name {TMN_ODB TMN_SDC} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "path classes: FAIL, $name is not set or its file is missing"
@@ -17,6 +17,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(TMN_ODB)
 read_sdc $::env(TMN_SDC)
+if {[info exists ::env(TMN_SDC_PATHS)]} { read_sdc $::env(TMN_SDC_PATHS) }
 source $platform/setRC.tcl
 if {[info exists ::env(TMN_SPEF)]} {
   read_spef $::env(TMN_SPEF)

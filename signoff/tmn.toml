@@ -10,7 +10,7 @@ gds = "build/tmn/results/asap7/tmn/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tmn_func.sdc"]
+sdc = ["constraints/tmn_func.sdc", "constraints/tmn_func_paths.sdc"]
 
 [[mode]]
 name = "shift"

@@ -36,6 +36,8 @@ export SYNTH_HDL_FRONTEND = slang
 export YOSYS_FLAGS =
 export SDC_FILE = $(TMN_ROOT)/constraints/tmn_func.sdc
 export TMN_SDC = $(SDC_FILE)
+# Path exceptions on register pins, read once the scan flops replace the synthesized ones
+export TMN_SDC_PATHS = $(TMN_ROOT)/constraints/tmn_func_paths.sdc
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 # ABC maps against its own delay model, which has no wires, derates or setup, and at the full

@@ -48,11 +48,13 @@ foreach inst [$block getInsts] {
 }
 
 # Constraints
-# The committed SDC is read again against the placed netlist, so a name that matches nothing
-# shows as a warning here.
+# The committed SDC and its path exceptions are read again against the placed netlist, so a
+# name that matches nothing shows as a warning here.
 utl::redirectStringBegin
-if {[catch {read_sdc $::env(TMN_SDC)} message]} {
-  lappend failures "constraint: $message"
+foreach sdc [list $::env(TMN_SDC) $::env(TMN_SDC_PATHS)] {
+  if {[catch {read_sdc $sdc} message]} {
+    lappend failures "constraint: $message"
+  }
 }
 set sdc_log [utl::redirectStringEnd]
 foreach line [split $sdc_log "\n"] {

@@ -40,6 +40,9 @@ if {!$placed} {
     incr swapped
   }
   utl::info FLW 910 "Scan: swapped $swapped flops for SDFH."
+  # The path exceptions name register pins, so they are read only now, on the new flops; the
+  # stage's SDC, written after this hook, carries them on.
+  read_sdc $::env(TMN_SDC_PATHS)
   return
 }
 

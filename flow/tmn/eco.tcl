@@ -1,0 +1,98 @@
+# Timing ECO on the routed database, a stage of its own between detailed routing and fill
+# (make eco). It reads 5_2_route_pre_eco.odb, which the Makefile keeps as the router's own
+# result, so the stage can run again from the same start, and writes 5_2_route.odb for the
+# fill and final steps.
+#
+# One round: extracted parasitics at both corners, setup then hold repair with the port
+# budgets of the built tree, legalization of the new and resized cells only, and an
+# incremental global and detailed route of the nets whose pins moved or changed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+
+# Port budgets follow the built tree (flow/tmn/clock.tcl).
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
+set ::clock_tree_built 1
+read_sdc $::env(TMN_SDC)
+set_propagated_clock [all_clocks]
+
+# Parasitics from the routed wires, read once for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+puts "ECO: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cells as they are now: only what the repair adds or resizes may move.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+set iterations [expr {[info exists ::env(TMN_ECO_ITERATIONS)] ? $::env(TMN_ECO_ITERATIONS) : 200}]
+repair_timing -setup -setup_margin 0 -max_iterations $iterations -verbose
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+utl::info FLW 950 "ECO: [llength $changed] cells added or resized."
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# The wires of every net on a changed cell go; the router lays them again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 951 "ECO: [dict size $nets] nets to route again."
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# Timing after the round, on newly extracted parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+puts "ECO: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
