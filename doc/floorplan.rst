@@ -33,16 +33,21 @@ flow's ``make core-size`` prints the numbers from the synthesis report.
      - value
    * - macros, 16 x 16.72 x 42.00 + 8 x 8.36 x 33.60
      - 13,483 um2
-   * - synthesized standard cells (LIN_SEGMENTS = 16)
-     - 18,937 um2
+   * - synthesized standard cells of the frozen RTL (run 011)
+     - 19,609 um2
+   * - synthesized area, cells and macros
+     - 33,092 um2
    * - core at 52%
-     - 62,346 um2
-   * - core used by the placement runs so far
-     - 477.79 x 136.08 um (65,018 um2, 3.51:1), with a 2.16 um margin to the die
+     - 63,638 um2
+   * - locked core
+     - 475.200 x 133.92 um (63,639 um2, 3.55:1), 62 double rows
+   * - locked die, with a 2.16 um margin
+     - 479.52 x 138.24 um
 
 The plan's first outline of 380 x 108 um assumed 8,000 um2 of cells. The first
 synthesis found 2.4 times that (see the run record on trial synthesis), so the
-outline grew with it. It is fixed at RTL freeze from that netlist's area.
+outline grew with it. It was fixed at RTL freeze from that netlist's area (run 011);
+runs 008 to 010 used 477.79 x 136.08 um, sized from an earlier 33,811 um2.
 
 Memories
 --------
@@ -130,6 +135,12 @@ Scan
 
 After synthesis every flip-flop is replaced by the scan flop ``SDFHx*``, which has
 only an inverted output, so a chain inverts at every stage. After global placement
-the flops are stitched into eight chains of about 2,390 flops by location, each
-chain ending at its ``scan_out`` pin, which is gated by ``scan_en`` so that it
-stays low in function. ``scan_en`` reaches the flops through a buffer tree.
+the flops are stitched into eight chains of about 2,390 flops, each chain ending at
+its ``scan_out`` pin, which is gated by ``scan_en`` so that it stays low in
+function. Chain i takes the i-th band of flops from the south; within the band it
+walks the ungated flops first and then the flops of each clock gate, each group in
+columns from west to east. The gated branches are clocked up to about 100 ps apart
+from the rest, and a walk by place alone crossed between branches at thousands of
+stages, each a hold check on a shift path (run 010: 8,489 hold endpoints failing
+before repair). By branch, a chain crosses at most once for each of the five gates.
+``scan_en`` reaches the flops through a buffer tree.

@@ -33,6 +33,11 @@ estimate_parasitics -placement
 source $::env(TMN_FLOW)/gate_clocks.tcl
 tmn_rehang_gates
 estimate_parasitics -placement
+# A second pass on the arrivals that follow from the first. The moves and the buffers they free
+# shift the tree: in run 010 the active set's registers ended 60 ps before the register mean
+# and the clk_cfg registers 80 ps after it at SS, one pass having aimed each at the mean.
+tmn_rehang_gates
+estimate_parasitics -placement
 proc on_core_clock {pin} {
   foreach clock [get_property $pin clocks] {
     if {[get_name $clock] eq "clk_core"} { return 1 }

@@ -46,21 +46,21 @@ repair_timing -setup -setup_margin 0 -max_iterations $iterations -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } else {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 utl::info FLW 950 "ECO: [llength $changed] cells added or resized."
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
@@ -81,7 +81,7 @@ utl::info FLW 951 "ECO: [dict size $nets] nets to route again."
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Timing after the round, on newly extracted parasitics
 extract_parasitics -ext_model_file $::env(RCX_RULES)
