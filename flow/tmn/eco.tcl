@@ -18,6 +18,7 @@ foreach clock [all_clocks] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(TMN_SDC)
+read_sdc $::env(TMN_SDC_PATHS)
 set_propagated_clock [all_clocks]
 
 # Parasitics from the routed wires, read once for each corner
