@@ -36,13 +36,14 @@ cts: synth
 route: synth
 	$(TMN_ORFS) route
 
-# Routing, the timing ECO on the routed database, then fill, the final report and the GDS
+# Routing, then fill, the final report and the GDS. The timing ECO below is not part of it yet:
+# it has not been run on a routed database (see README, what is open).
 final: synth
 	$(TMN_ORFS) route
-	$(MAKE) --no-print-directory eco
 	$(TMN_ORFS) finish
 
-# Timing ECO (flow/tmn/eco.tcl). A router result newer than the last ECO is kept as
+# Timing ECO (flow/tmn/eco.tcl), to run between 'route' and 'finish' (make route eco final).
+# A router result newer than the last ECO is kept as
 # 5_2_route_pre_eco.odb, which the ECO reads, so that the stage runs again from the same start
 # whenever the script's content changes. The stamp holds the script's checksum.
 TMN_ECO_STAMP = $(TMN_RESULTS)/5_2_eco.done

@@ -3,9 +3,9 @@
 # result, so the stage can run again from the same start, and writes 5_2_route.odb for the
 # fill and final steps.
 #
-# One round: extracted parasitics at both corners, setup then hold repair with the port
-# budgets of the built tree, legalization of the new and resized cells only, and an
-# incremental global and detailed route of the nets whose pins moved or changed.
+# One round: extracted parasitics at both corners, slew and capacitance repair, setup then hold
+# repair with the port budgets of the built tree, legalization of the new and resized cells
+# only, and an incremental global and detailed route of the nets whose pins moved or changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 
@@ -42,6 +42,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Slew and capacitance first: at global route the read decode of run 011 ran through BUFx2
+# stages of fanout 10 with 250 ps slews.
+repair_design
 set iterations [expr {[info exists ::env(TMN_ECO_ITERATIONS)] ? $::env(TMN_ECO_ITERATIONS) : 200}]
 repair_timing -setup -setup_margin 0 -max_iterations $iterations -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
