@@ -4,7 +4,7 @@ NUM_CORES ?= 4
 SIGNOFF_CONFIG = signoff/tmn.toml
 PYTHON_EXE ?= python3
 
-.PHONY: project-checks all tables check-tables model-test bench function early ci ci-function ci-flow signoff memory-plan memory-plan-check test-memory-plan check-withdrawn
+.PHONY: pictures project-checks all tables check-tables model-test bench function early ci ci-function ci-flow signoff memory-plan memory-plan-check test-memory-plan check-withdrawn
 
 all: final
 
@@ -67,6 +67,13 @@ project-checks:
 	TMN_ODB=$(TMN_RESULTS)/6_final.odb TMN_CORNER=fast TMN_SPEF=$(TMN_RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl
 	python3 scripts/memory_plan.py $(TMN_RESULTS)/6_final.v --out $(FINAL_CHECKS)/memory_plan.rst
 	$(PYTHON_EXE) scripts/check_withdrawn.py $(TMN_RESULTS)/1_synth.v $(TMN_RESULTS)/6_final.v $(TMN_RESULTS)/6_final.gds
+
+# Pictures for the documents, from the flow's own final images (ImageMagick): the routed layout and
+# the flow's IR drop map of the final database
+TMN_REPORTS = $(abspath $(TMN_WORK))/reports/asap7/tmn/base
+pictures:
+	magick $(TMN_REPORTS)/final_routing.webp.png -resize 1200x -colors 64 doc/images/routed.png
+	magick $(TMN_REPORTS)/final_ir_drop.webp.png -resize 1200x -colors 64 doc/images/ir_drop_flow.png
 
 # Whole sign-off from a clean checkout to GDS: the layout, the project checks and the command
 signoff: final

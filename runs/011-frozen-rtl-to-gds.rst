@@ -1,0 +1,87 @@
+Frozen RTL to GDS
+=================
+
+Run 011 (``build/tmn11``) takes the frozen RTL (commit f9fdff7; the outline of commit 797ed42,
+the flow of commit e5b8470) from synthesis to GDS. Synthesis, the floorplan,
+placement, the tree and global routing ran at six threads, detailed routing and the
+final steps at ten. It adds to run 010:
+
+- the RTL's last changes: a kept copy of the late reset for the two configuration
+  gates and the update handshake (review row R18), and the staged gate's enable
+  asserted to include ``cfg_enable`` (R19);
+- the register reads from the staged set to ``clk_cfg`` registers as a multicycle
+  path of two core cycles, in ``constraints/tmn_func_paths.sdc``, which the flow
+  reads right after the scan flop swap;
+- scan chains walked one clock branch at a time;
+- a second pass of the clock step's gate moves;
+- the outline at 52% from this synthesis: core 475.200 x 133.92 um.
+
+The timing ECO stage (``flow/tmn/eco.tcl``) was written during this run and was not
+run on it. The register writes into the staged set became a multicycle path
+(commit ede1fae) after this run's global route had shown them at -191 ps; this run's
+own stage reports do not carry that exception, sign-off reads it from the committed
+constraints.
+
+Synthesis and floorplan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - synthesis (8 min 3 s)
+     - 153,979 cells, 33,092 um2: 19,609 um2 of standard cells and 13,483 um2 of
+       memories (``reports/.../synth_stat.txt``)
+   * - the first synthesis of commit 303d05f
+     - synthesis had merged ``reset_q`` into its copy and left one register for
+       both; with both kept (commit f9fdff7, the frozen RTL) the two stay apart
+   * - outline at 52% and 3.5:1 (``make core-size``)
+     - core 475.200 x 133.92 um (63,639 um2, 3.55:1), die 479.52 x 138.24 um
+   * - scan
+     - 21,435 flops swapped for SDFH; 8 chains of 2,679 or 2,680 flops, chains 0
+       and 1 in one clock branch, the others in 2 to 6
+
+Placement, tree and global route
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result (SS setup with the functional constraints, FF hold)
+   * - global placement with the stitch and checks
+     - 12 min 58 s
+     - every placement check passes
+   * - repair, detailed placement and placement repair
+     - 6 min 54 s and 9 min 45 s
+     - WNS -285 ps before the placement repair, -40.8 ps after, TNS -0.16 ns
+       (ideal clocks)
+   * - tree and clock step
+     - 24 min 39 s
+     - gate moves in two passes (the second moved each gate by at most 44 ps of
+       arrival); all 37 memory and gate clock pins behind no gate; setup WNS
+       -31.7 ps, TNS -0.24 ns; hold -72.7 ps after 93 hold buffers
+       (``RSZ-0064``), against -151 ps in run 010
+   * - global route
+     - 27 min 45 s
+     - no overflow, 1,376,407 um; setup WNS -216 ps, TNS -75.5 ns (global-route
+       parasitics, no repair at this stage)
+
+Hold after the tree. The endpoints left failing are ``clk_cfg`` registers: the read
+data register (from the staged set, -72.7 ps, and from ``rst_n``, -63.5 ps) and
+``cfg_irq`` (from ``irq_status``, -68.8 ps). At FF the ``clk_cfg`` registers are
+clocked about 210 ps after the staged set (430 ps against 220 ps), although the
+clock step aimed both at the SS register mean: the gated branches hang from a short
+tree of SLVT buffers and the ``clk_cfg`` gate from the long register tree, and the
+two scale differently from SS to FF. Balancing the gates at both corners is the next
+change to the clock step.
+
+Setup at global route. The worst path (-216 ps) is the read decode from the
+``clk_cfg`` address register to the read data register, a whole ``clk_cfg`` period:
+the address fans out through a chain of BUFx2 stages of fanout 10 with slews up to
+250 ps, and seven hold buffers of the FF repair sit on the same path. The next is
+the write decode into the staged set (-191 ps at one core cycle), now a multicycle
+path. Neither stage after the tree repairs slew on these nets; the ECO stage starts
+with ``repair_design`` for that reason.
