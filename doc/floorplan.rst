@@ -107,6 +107,22 @@ cut pitch, because the default arrays break the cut spacing rules. Static IR dro
 is judged by the sign-off ``ir`` check at the workload's power, with 4 mW for each
 ``fakeram_256x64`` and 5 mW for each ``fakeregfile_128x64``, against 2% per rail.
 
+The straps follow from the current and the drop budget. At 237 mW and 0.7 V (run 011,
+typical corner, bench workload with the memories' stated power) the block draws about
+340 mA, or 5.3 mA for each 1,000 um2 of core; 2% of the rail is 14 mV. The chip feeds
+the block over the M9 straps (1.6 um at 21.6 um, 22 pins a net), which with M8 under
+them spread the current over the whole core; M7 to M5 bring it down at 10.8 and 5.4 um,
+so that no point of a row is more than 2.7 um of M1 and M2 rail from an M5 strap. A
+2.7 um rail segment carries the current of about 1.5 um2 of cells, some 8 uA; run 011's
+average drop of 0.37% (2.6 mV) shows that the budget holds where the rows reach the
+straps at that pitch. It breaks where a row
+reaches no strap within that distance: in run 011 the 6,937 pins above 2% all lie in
+the histogram band, in and beside the channels between the histogram memories, where the
+rows are cut by the memories and their 1.08 um halos and the core grid's M5 straps stop
+at the halo. The worst pin, a clock leaf buffer in a channel at (135.4, 128.25) um, drops
+29.2 mV (4.18%) on VDD and 22.2 mV (3.17%) on VSS. The grid therefore needs an M5 strap
+pair inside each memory channel, joined to M6 above it, before the next layout.
+
 Clocks
 ------
 
@@ -128,7 +144,7 @@ nets picked up memories up to 49 um away and their other leaves came 290 ps late
 The step then stops if any memory or gate clock pin is behind a gate.
 After the tree is built the SDC is read again, so that the port budgets follow the
 real clock arrival, and timing is repaired at the slow and fast corners. The tree
-of the full design has not been built in a recorded run yet.
+of the full design was built in runs 008 to 011; run 011's figures are in its record.
 
 Scan
 ----

@@ -85,3 +85,74 @@ the address fans out through a chain of BUFx2 stages of fanout 10 with slews up 
 the write decode into the staged set (-191 ps at one core cycle), now a multicycle
 path. Neither stage after the tree repairs slew on these nets; the ECO stage starts
 with ``repair_design`` for that reason.
+
+Detailed route and final steps
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - detailed route, ten threads
+     - 2 h 2 min
+     - 0 violations after six iterations (50,817, 7,853, 5,833, 139, 1, 0);
+       1,112,239 um and 1,730,084 vias; peak 47.8 GB, which this 47 GB machine held
+       only with 16 GB of swap added during the run
+   * - fill, final report and GDS
+     - about 25 min
+     - ``6_final.odb``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``
+
+``runs/011-excerpts/routing.txt`` has the congestion summary and the router's
+iterations. The flow's own drop analysis at SS (612 mW, vectorless) read 21.7% at the
+worst node and 2.1% on average; its map is ``doc/images/ir_drop_flow.png``.
+
+Project checks
+--------------
+
+``make project-checks`` passes on the final netlist, database and GDS
+(``runs/011-excerpts/project-checks.txt``): all 8 chains shift 64 bits without
+error; no control output is unknown in 800 cycles after reset; SLVT is 11.5% of
+164,179 cells; utilization after routing is 57.7% (west 60.8%, east 54.6%,
+histogram band 53.0%); every register and memory clock pin is reached; the memory
+plan lists the 24 macros; no ``fakeram_256x128`` in either netlist or the GDS.
+Clock arrivals at SS: registers 396 to 531 ps (mean 430, skew 135 ps), memories 6 ps
+after the register mean on average; at FF the memories come 16 ps after it. The
+clock step aimed the memories 50 ps before the mean at placement parasitics.
+
+Sign-off
+--------
+
+``signoff run signoff/tmn.toml`` (both modes, flat, six jobs) on this GDS, with the
+pending list of commit 5949371. The items listed below failed; every check not listed
+here passed or failed only because its pending row of the previous layouts had nothing
+left to fail (those rows are gone from ``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - the tool's line
+   * - slack
+     - ``setup/func/SS: -0.38998 ns, u_axil.reg_rd_addr[9]$_DFFE_PP_/QN to
+       u_axil.s_axil_rdata[11]$_SDFFE_PN0P_/D; 179 of 45211 endpoints miss, by 11.8 ns
+       in all``; ``hold/func/FF: -0.058522 ns, u_lane0.u_code_win.g_stages.stage[0]$_DFF_P_/QN
+       to u_lane0.u_hist.g_bank[1].u_bank.u_sram/waddr_in[5]; 846 of 45211 endpoints
+       miss, by 13.4 ns in all``; hold at SS -0.019 ns (15 endpoints) and TT -0.041 ns
+       (240) on ``u_regs.win_cfg[1246]`` to ``u_regs.win_cfg[932]/SI``; shift mode
+       alike (hold at FF -0.0585 ns, 895 endpoints)
+   * - electrical
+     - ``slew/func/SS: 2487 pins over; worst u_clkgen.u_cfg_gate.u_icg/SE 1.005 ns (at
+       most 0.32), scan_en_buf_2_2/A 0.9889 ns``; ``capacitance/func/SS: 1 pins over;
+       worst u_regs.irq_enable[1]$_SDFFE_PP0P_/QN 49.51 fF (at most 46.08)``; the other
+       corners and the shift mode alike
+   * - ir
+     - ``drop/VDD: 4.1777 % (at most 2), 29.2 mV at clkbuf_leaf_146_clk_regs (135.432,
+       128.25)``; ``drop/VSS: 3.1706 % (at most 2), 22.2 mV`` at the same buffer
+
+Passed on this layout: size, design, bench, coverage, gatesim (every bench run on the
+synthesized and final netlists), equiv (compared with ``scan_en`` held at 0), rtl,
+structure, crossings, placement, macros, grid, power (237 mW at TT), lvs (traced from
+the GDS's metal and vias; the kit has no LVS deck), corners and parasitics. antenna
+has nothing to judge (the kit has no antenna rules).

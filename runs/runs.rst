@@ -118,3 +118,13 @@ are beside this table.
      - not run
      -
      - ``010-clock-step-rework.rst``
+   * - 011
+     - f9fdff7 (frozen)
+     - GDS and a whole sign-off run
+     - -40.8 (ideal, after placement repair); -31.7 after the tree; -216 at global route; **-390** signed off (SS, no repair after the tree)
+     - -163; -244 after the tree; -75,467 at global route; -11,800 signed off
+     - -72.7 at FF after the tree (93 hold buffers); -58.5 signed off (FF)
+     - none; 0 router violations
+     - @@DRC@@
+     - 33,092 (synthesis); 36,712 placed (57.7%)
+     - ``011-frozen-rtl-to-gds.rst``
