@@ -152,7 +152,7 @@ left to fail (those rows are gone from ``signoff/pending``).
        128.25)``; ``drop/VSS: 3.1706 % (at most 2), 22.2 mV`` at the same buffer
 
 Passed on this layout: size, design, bench, coverage, gatesim (every bench run on the
-synthesized and final netlists), equiv (compared with ``scan_en`` held at 0), rtl,
+synthesized and final netlists), equiv (compared with ``scan_en`` held at 0),
 structure, crossings, placement, macros, grid, power (237 mW at TT), lvs (traced from
 the GDS's metal and vias; the kit has no LVS deck), corners and parasitics. antenna
 has nothing to judge (the kit has no antenna rules).
