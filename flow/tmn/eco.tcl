@@ -21,19 +21,21 @@ read_sdc $::env(TMN_SDC)
 read_sdc $::env(TMN_SDC_PATHS)
 set_propagated_clock [all_clocks]
 
-# Parasitics from the routed wires, read once for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# Parasitics from the routed wires, written to SPEF and read once for each corner, then the
+# slack they give
+proc tmn_eco_timing {spef when} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  puts "ECO: $when"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
 }
-
-puts "ECO: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+define_process_corner -ext_model_index 0 X
+tmn_eco_timing $::env(RESULTS_DIR)/5_2_route_pre_eco.spef "before repair"
 
 # Cells as they are now: only what the repair adds or resizes may move.
 set before {}
@@ -88,15 +90,6 @@ global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Timing after the round, on newly extracted parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-puts "ECO: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+tmn_eco_timing $::env(RESULTS_DIR)/5_2_route.spef "after repair"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
