@@ -150,9 +150,18 @@ left to fail (those rows are gone from ``signoff/pending``).
    * - ir
      - ``drop/VDD: 4.1777 % (at most 2), 29.2 mV at clkbuf_leaf_146_clk_regs (135.432,
        128.25)``; ``drop/VSS: 3.1706 % (at most 2), 22.2 mV`` at the same buffer
+   * - clocks
+     - ``port_skew/func/SS/clk_core: 0.060242 ns (at most 0.04715),
+       u_lane0.u_hist.read_valid$_SDFF_PN0_/CLK at 0.4611, mean 0.4008; 1 of 305 port
+       registers over`` (TT and FF alike); ``slew/func/TT: 179.11 ps (at most 60),
+       u_regs.win_cfg[932]$_DFF_P_/CLK; 20 of 21435 pins over`` (shift alike)
 
 Passed on this layout: size, design, bench, coverage, gatesim (every bench run on the
-synthesized and final netlists), equiv (compared with ``scan_en`` held at 0),
+synthesized and final netlists), equiv (compared with ``scan_en`` held at 0), rtl,
 structure, crossings, placement, macros, grid, power (237 mW at TT), lvs (traced from
-the GDS's metal and vias; the kit has no LVS deck), corners and parasitics. antenna
+the GDS's metal and vias; the kit has no LVS deck), corners, parasitics, sdc,
+constrained and exceptions. exceptions notes that the multicycle paths of
+``constraints/tmn_func_paths.sdc`` rest on the project's own proof: the assertion on
+the staged gate's enable in ``tmn_regs`` (review row R19), seen to fail with
+``cfg_enable`` taken out of that enable. antenna
 has nothing to judge (the kit has no antenna rules).

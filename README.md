@@ -43,7 +43,7 @@ recorded in `runs/`).
 | cells | about 50,000 planned, 1.5 times that at most by sign-off's count | 153,979 synthesized; sign-off `size` passes | run 011 |
 | scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 011 final netlist |
 | no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 011 final netlist |
-| clock tree | | insertion 430 ps mean at SS (272 at FF), register skew 135 ps at SS | `scripts/clock_report.tcl`, run 011 |
+| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: one port register 60 ps after the mean (limit 47); 20 clock pins of the active set at up to 179 ps of slew; insertion 430 ps mean at SS (272 at FF), register skew 135 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl`, run 011 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.0% branches; mutants pass | sign-off `coverage`, `mutants`, commit 303d05f (the frozen RTL adds only a keep attribute) |
 | DRC, LVS | clean | @@DRCLVS@@ | sign-off `drc`, `lvs`, run 011 |
 
@@ -65,7 +65,12 @@ What is open, with the cause found so far (details in `runs/011-frozen-rtl-to-gd
   scale differently: at FF the `clk_cfg` registers are clocked about 210 ps after the
   staged set. The memories come 6 ps after the register mean after routing, where the
   clock step aimed them 50 ps before it.
-- IR drop (see above), the memory clock lead, and the items in `signoff/pending`.
+- Clocks: one port register over the port skew limit and 20 clock pins of the active
+  set's branch over the clock slew limit at TT.
+- IR drop: the rows in the histogram memories' channels reach too few M5 straps
+  (derivation in `doc/floorplan.rst`, Power grid); the grid needs straps in the channels.
+- Every open item is listed with its figure in `signoff/pending`; the worst paths of
+  each mode and corner are in `runs/011-excerpts/paths.txt`.
 
 Known weaknesses of the tests. Other mutant draws leave survivors that no documented
 input reaches (run on commit 0d3c01f, the frozen RTL): with `--seed 2`, four, all within
