@@ -125,7 +125,9 @@ Sign-off
 --------
 
 ``signoff run signoff/tmn.toml`` (both modes, flat, six jobs) on this GDS, with the
-pending list of commit 5949371. The items listed below failed; every check not listed
+pending list of commit 5949371. At the time of writing, drc (KLayout, 135 windows),
+routing, mutants, levels, goals, faults and record had not reported yet, so no verdict
+line exists. The items listed below failed; every check not listed
 here passed or failed only because its pending row of the previous layouts had nothing
 left to fail (those rows are gone from ``signoff/pending``).
 

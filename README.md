@@ -45,7 +45,7 @@ recorded in `runs/`).
 | no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 011 final netlist |
 | clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: one port register 60 ps after the mean (limit 47); 20 clock pins of the active set at up to 179 ps of slew; insertion 430 ps mean at SS (272 at FF), register skew 135 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl`, run 011 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.0% branches; mutants pass | sign-off `coverage`, `mutants`, commit 303d05f (the frozen RTL adds only a keep attribute) |
-| DRC, LVS | clean | @@DRCLVS@@ | sign-off `drc`, `lvs`, run 011 |
+| DRC, LVS | clean | LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck); DRC: not yet reported, the whole run's KLayout deck was at 70 of 135 windows when this README was written | sign-off `drc`, `lvs`, run 011 |
 
 What is closed: the function (specification, model, RTL, bench passing all ten runs
 with coverage and mutants), the RTL freeze and the locked outline, the floorplan with
