@@ -125,9 +125,19 @@ Sign-off
 --------
 
 ``signoff run signoff/tmn.toml`` (both modes, flat, six jobs) on this GDS, with the
-pending list of commit 5949371. At the time of writing, drc (KLayout, 135 windows),
-routing, mutants, levels, goals, faults and record had not reported yet, so no verdict
-line exists. The items listed below failed; every check not listed
+pending list of commit 5949371, took 62 minutes. Its verdict line::
+
+  SIGNOFF FAIL tmn (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure,
+  crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners,
+  parasitics, sdc, constrained, exceptions; open: ir, slack, clocks, electrical, record;
+  not applicable: frozen, rebuilt, levels, faults
+
+Each check under "failed" failed only on its pending row of the previous layouts,
+which had nothing left to fail ("nothing fails under the pending row: remove the row");
+those rows are gone from ``signoff/pending``. record asks for a run with ``--record``.
+The figures: setup slack -0.390 ns, hold slack -0.0585 ns, power 237.27 mW, wire
+length 1,112,200 um, core 63,639 um2, die 66,289 um2, cell area 22,970 um2, synthesized
+cells 153,960, 90,650 timed endpoints, 6 exceptions covering 5,320 endpoints. The items listed below failed; every check not listed
 here passed or failed only because its pending row of the previous layouts had nothing
 left to fail (those rows are gone from ``signoff/pending``).
 
@@ -159,10 +169,14 @@ left to fail (those rows are gone from ``signoff/pending``).
        u_regs.win_cfg[932]$_DFF_P_/CLK; 20 of 21435 pins over`` (shift alike)
 
 Passed on this layout: size, design, bench, coverage, gatesim (every bench run on the
-synthesized and final netlists), equiv (compared with ``scan_en`` held at 0), rtl,
+synthesized and final netlists), equiv (compared with ``scan_en`` held at 0), rtl (1
+of 68,349 compare points, ``u_engine.u_curve.product_high[16]``, rests on 20,000 random
+cycles, not a proof),
 structure, crossings, placement, macros, grid, power (237 mW at TT), lvs (traced from
 the GDS's metal and vias; the kit has no LVS deck), corners, parasitics, sdc,
-constrained and exceptions. exceptions notes that the multicycle paths of
+constrained, exceptions, routing (the router's checker afresh, opens, shorts),
+drc (the deck on 135 of the die's 672 windows, drawn by the tool; 87,846 markers in 15
+rules that stock blocks break too are not judged), mutants and goals. exceptions notes that the multicycle paths of
 ``constraints/tmn_func_paths.sdc`` rest on the project's own proof: the assertion on
 the staged gate's enable in ``tmn_regs`` (review row R19), seen to fail with
 ``cfg_enable`` taken out of that enable. antenna

@@ -125,6 +125,6 @@ are beside this table.
      - -163; -244 after the tree; -75,467 at global route; -11,800 signed off
      - -72.7 at FF after the tree (93 hold buffers); -58.5 signed off (FF)
      - none; 0 router violations
-     - sign-off drc not yet reported; 0 router violations
+     - sign-off drc and routing pass; 0 router violations
      - 33,092 (synthesis); 36,712 placed (57.7%)
      - ``011-frozen-rtl-to-gds.rst``

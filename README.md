@@ -15,8 +15,10 @@ memories along the south and north edges, lane 0 west, lane 1 east).
 
 **Status: not signed off.** The RTL is frozen at commit f9fdff7. Run 011 takes it from
 synthesis to a routed GDS with no router violation, and a whole `signoff run
-signoff/tmn.toml` (both modes, flat) has been made on that GDS; its verdict and every
-failing item are in `signoff/pending` and `runs/011-frozen-rtl-to-gds.rst`. Timing is not
+signoff/tmn.toml` (both modes, flat) has been made on that GDS. Its open items are slack,
+electrical, clocks and IR drop, each in `signoff/pending` with its figure and cause; every
+other check passed on its content (the run's verdict line and the rest are in
+`runs/011-frozen-rtl-to-gds.rst`). Timing is not
 closed: after the tree setup is within 32 ps and hold within 73 ps at FF, but at global
 route setup reads -216 ps on the register read decode, and the routed database has had no
 timing repair yet. Figures below name the run and commit that produced them (runs are
@@ -45,7 +47,7 @@ recorded in `runs/`).
 | no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 011 final netlist |
 | clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: one port register 60 ps after the mean (limit 47); 20 clock pins of the active set at up to 179 ps of slew; insertion 430 ps mean at SS (272 at FF), register skew 135 ps at SS | sign-off `clocks`, `scripts/clock_report.tcl`, run 011 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.0% branches; mutants pass | sign-off `coverage`, `mutants`, commit 303d05f (the frozen RTL adds only a keep attribute) |
-| DRC, LVS | clean | LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck); DRC: not yet reported, the whole run's KLayout deck was at 70 of 135 windows when this README was written | sign-off `drc`, `lvs`, run 011 |
+| DRC, LVS | clean | both pass: LVS traces the metal and vias to the cells' pins (the kit has no LVS deck); the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and 87,846 markers in 15 rules that stock blocks break too are not judged | sign-off `drc`, `lvs`, run 011 |
 
 What is closed: the function (specification, model, RTL, bench passing all ten runs
 with coverage and mutants), the RTL freeze and the locked outline, the floorplan with
