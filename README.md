@@ -53,8 +53,9 @@ What is closed: the function (specification, model, RTL, bench passing all ten r
 with coverage and mutants), the RTL freeze and the locked outline, the floorplan with
 its checks, scan swap, stitch and shift on the final netlist, routing with no overflow
 and no router violation, the GDS, and the project's own checks on it (`make
-project-checks`). A clean clone with an empty HOME passed `.ci/run` at commit c8d843c in
-26 min 18 s, beside the final steps and sign-off run of run 011 (the aim is 20 minutes).
+project-checks`). A clean clone with an empty HOME passed `.ci/run` at commit a0c17aa in
+25 min 17 s, beside a whole sign-off run (at c8d843c in 26 min 18 s; the aim is 20
+minutes).
 
 What is open, with the cause found so far (details in `runs/011-frozen-rtl-to-gds.rst`):
 
