@@ -125,7 +125,7 @@ Sign-off
 --------
 
 ``signoff run signoff/tmn.toml`` (both modes, flat, six jobs) on this GDS, with the
-pending list of commit 5949371, took 62 minutes. Its verdict line::
+pending list of the earlier runs (unchanged since commit 907c9e5), took 62 minutes. Its verdict line::
 
   SIGNOFF FAIL tmn (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure,
   crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners,

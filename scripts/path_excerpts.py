@@ -47,7 +47,7 @@ def main():
             lines.append(line)
             if "slack" in line:
                 break
-        out += ["", f"### mode {mode}, corner {corner}, {kind} (build/signoff/tmn/{name})"] + lines
+        out += ["", f"### mode {mode}, corner {corner}, {kind} ({root}/{name})"] + lines
     with open(out_file, "w") as handle:
         handle.write("\n".join(out) + "\n")
     print(f"path excerpts: {len(REPORTS)} paths written to {out_file}")
