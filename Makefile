@@ -76,7 +76,8 @@ pictures:
 	magick $(TMN_REPORTS)/final_routing.webp.png -resize 1200x -colors 64 doc/images/routed.png
 	magick $(TMN_REPORTS)/final_ir_drop.webp.png -resize 1200x -colors 64 doc/images/ir_drop_flow_$(RUN).png
 
-# Whole sign-off from a clean checkout to GDS: the layout, the project checks and the command
+# Whole sign-off from a clean checkout to GDS: the layout, the project checks and the command,
+# which renews the recorded figures (runs/signoff.csv) from this run
 signoff: final
 	$(MAKE) --no-print-directory project-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --record -j $(NUM_CORES)

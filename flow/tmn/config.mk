@@ -106,6 +106,12 @@ export TMN_PORT_SKEW_PS = 20
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 30
 export HOLD_SLACK_MARGIN ?= 10
+# Slew and capacitance are repaired on estimated wires with 20% to spare. In run 012 the tree
+# step's repair found 14 slew violations on placement parasitics, and sign-off found 2,291 pins
+# over the 320 ps slew limit at SS on the routed layout (BUFx2 stages of fanout 10 in the register
+# read decode, up to 716 ps).
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 20
 # The repair after the tree works on the worst share of the failing endpoints; at 160,000 cells a
 # full pass over every endpoint runs for hours (run 006).
 export TNS_END_PERCENT ?= 30
