@@ -68,6 +68,8 @@ tmn_hang_memories $::tmn_bank_clocks $target $mean
 # routing adds: in run 011 the register skew grew from about 40 ps here to 135 ps after routing.
 estimate_parasitics -placement
 tmn_even_port_registers $mean $::env(TMN_PORT_SKEW_PS)
+# Wide leaf nets split in two (flow/tmn/gate_clocks.tcl), after the port registers have moved
+tmn_split_wide_leaves $::env(TMN_LEAF_SPAN_UM)
 estimate_parasitics -placement
 
 # No memory clock pin and no gate may be behind a gate (flow/tmn/gate_clocks.tcl).

@@ -105,6 +105,9 @@ export TMN_PORT_SKEW_PS = 20
 # clock pins saw 179 ps of slew at TT, against 60.
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 30
+# Leaf nets whose sinks spread over more than this (x and y extents added) are split in two
+# after the clock step's moves (flow/tmn/gate_clocks.tcl).
+export TMN_LEAF_SPAN_UM ?= 60
 export HOLD_SLACK_MARGIN ?= 10
 # Slew and capacitance are repaired on estimated wires with 20% to spare. In run 012 the tree
 # step's repair found 14 slew violations on placement parasitics, and sign-off found 2,291 pins

@@ -395,3 +395,71 @@ proc tmn_even_port_registers {mean tolerance} {
   }
   utl::info FLW 969 "Clock: $checked port registers on the root tree, $moved moved."
 }
+
+# Leaf nets wider than max_um (extent in x plus extent in y) split in two across their longer
+# side: a copy of the leaf buffer, on the same input net, drives the far half, and each buffer
+# sits at the middle of its half. The tree builder's leaf clusters keep their sink count in this
+# strip but not their diameter: in run 012, 25 leaf nets spanned over 66 um after the clock step,
+# and one of the active set's (85 um, 30 sinks) gave 106 ps of clock slew at TT against 60.
+proc tmn_split_wide_leaves {max_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set queue {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]]} { lappend queue $net }
+  }
+  set count 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || ![tmn_is_clock_buffer $driver] || [llength $sinks] < 2} continue
+    set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+    set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {($dx + $dy) <= $max_um * $dbu} continue
+    set sinks [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} { set input [$iterm getNet] }
+    }
+    if {$input eq "" || $input eq "NULL"} continue
+    set master [$driver getMaster]
+    set copy [odb::dbInst_create $block $master "clkbuf_split_$count"]
+    set far [odb::dbNet_create $block "clknet_leaf_split_$count"]
+    $far setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      set direction [[$iterm getMTerm] getIoType]
+      if {$direction eq "INPUT"} { $iterm connect $input }
+      if {$direction eq "OUTPUT"} { $iterm connect $far }
+    }
+    foreach sink [lrange $sinks $half end] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $far
+    }
+    foreach {buffer part} [list $driver [lrange $sinks 0 [expr {$half - 1}]] $copy [lrange $sinks $half end]] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / double([llength $part]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / double([llength $part]))}]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+    }
+    utl::info FLW 970 [format "Clock: %s (%d sinks over %.0f um) split, half onto %s." \
+      [$net getName] [llength $sinks] [expr {($dx + $dy) / double($dbu)}] [$far getName]]
+    lappend queue $net $far
+    incr count
+  }
+  global_connect
+  utl::info FLW 971 "Clock: $count leaf nets split."
+}
