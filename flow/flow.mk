@@ -40,18 +40,19 @@ route: cts
 	$(TMN_ORFS) grt
 	$(TMN_ORFS) $(TMN_RESULTS)/5_2_route.odb
 
-# Routing, then fill, the final report and the GDS. The timing ECO below is not part of it: in
-# run 012 its detailed route read the guides of every net and reported 1,966,525 violations in
-# its first iteration, and was stopped, so run 012's GDS is made from the router's own database.
+# Routing, then fill, the final report and the GDS. The timing ECO below is not part of it yet:
+# its detailed route has not run to the end on a full layout (see eco).
 final: route
 	$(TMN_ORFS) route
 	$(TMN_ORFS) finish
 
-# Timing ECO (flow/tmn/eco.tcl), to run between 'route' and 'final' (make route eco final) once
-# its incremental route works. A router result newer than the last ECO is kept as
-# 5_2_route_pre_eco.odb, which the ECO reads, so that the stage runs again from the same start
-# whenever the script's content changes. The stamp holds the checksum of the script and of the
-# hold repair it shares with the hold step (flow/tmn/hold_scope.tcl). The flow's "run"
+# Timing ECO (flow/tmn/eco.tcl), to run between 'route' and 'final' (make route eco final). In
+# run 012 its first detailed route read the guides of every net and reported 1,966,525 violations
+# in its first iteration; the nets that keep their wires now lose their guides, and the router
+# read 110,693 guides and began with no violation. A router result newer than the last ECO is
+# kept as 5_2_route_pre_eco.odb, which the ECO reads, so that the stage runs again from the same
+# start whenever the script's content changes. The stamp holds the checksum of the script and of
+# the hold repair it shares with the hold step (flow/tmn/hold_scope.tcl). The flow's "run"
 # target pipes the log through tee, so the stage is judged by the database it writes.
 TMN_ECO_STAMP = $(TMN_RESULTS)/5_2_eco.done
 eco:
