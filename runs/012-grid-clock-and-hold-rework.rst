@@ -125,6 +125,27 @@ on that layout. The ECO's figures above show what the repair reaches on the rout
 parasitics; the next ECO must route the changed nets without laying out the others again.
 
 
+A second ECO (commit d743306's ``flow/tmn/eco.tcl``, four threads, variant ``eco2`` of this
+run's folder, beside run 013) took the same repair on the same start, with a 10% slew and
+capacitance margin in its ``repair_design``: 540 slew and 3 capacitance violations; setup
+WNS -202.9 ps before the setup repair and -10.0 ps after it (5 endpoints left); 2,706 hold
+endpoints and 3,959 buffers, +10 ps within the hold repair's scope; 4,852 cells added or
+resized, 9,335 nets unrouted. Then:
+
+- the whole-design global route replaced the incremental one, which in a first attempt of
+  this ECO was still maze-routing after 40 minutes and was stopped. It routed only the nets
+  without wires (139,624 um, no overflow; it does not count the other nets' wires as demand);
+- the 154,251 nets that keep their wires lost their guides; the detailed router read 110,693
+  guides (1,508,408 in the first ECO), assigned 80,034 track wires (1,164,624), and was at
+  10% of its first iteration with no violation after 12 minutes;
+- at that point it held 38 GB of memory, and run 013's detailed route was starting on the same
+  47 GB machine, so the ECO was stopped. Its repaired database is kept as
+  ``5_2_eco_repaired.odb``, from which the stage restarts (``TMN_ECO_START=repaired``).
+
+Pin access for every instance took 25 minutes at four threads, and the first iteration visits
+the whole die even though it routes only the unrouted nets, so the ECO's route costs about as
+much time and memory as a first detailed route, not a fraction of it.
+
 Final step and project checks
 -----------------------------
 

@@ -138,3 +138,13 @@ are beside this table.
      - sign-off drc passes; 0 router violations
      - 33,092 (synthesis, run 011's); 36,064 routed (56.7%)
      - ``012-grid-clock-and-hold-rework.rst``
+   * - 013
+     - f9fdff7 (frozen)
+     - ``make signoff`` in one piece from a clean clone of a2d804e: GDS, project checks and a whole sign-off run with ``--record``
+     - -26.0 (ideal, after placement repair); -30.5 after the tree; **-255.0** signed off (SS)
+     - -26; -74 after the tree; -15,930 signed off
+     - -59.0 signed off (FF), after 5,819 hold buffers ahead of global routing
+     - none; 0 router violations
+     - sign-off drc passes; 0 router violations
+     - 33,092 (synthesis); 36,070 routed (56.7%)
+     - ``013-make-signoff-one-piece.rst``
