@@ -4,9 +4,9 @@
 # fill and final steps.
 #
 # One round: extracted parasitics at both corners, slew and capacitance repair, setup then hold
-# repair, legalization of the new and resized cells only, and an incremental global and detailed
-# route of the nets whose pins moved or changed. The repaired and legalized database, before the
-# global route, is kept as 5_2_eco_repaired.odb.
+# repair, legalization of the new and resized cells only, then a global route that gives guides to
+# the nets whose wires were removed and a detailed route of those nets alone. The repaired and
+# legalized database, before the global route, is kept as 5_2_eco_repaired.odb.
 #
 # The stage SDC carries the path exceptions. The functional SDC is read again once the routed
 # parasitics are in, so that the port budgets refer to a register at the mean clock arrival of the
@@ -119,7 +119,6 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 # them (run 012: 1,966,525 violations in the first iteration). Only the unrouted nets keep
 # their guides; the router keeps the wires of the others as they are.
 set kept 0
-set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} continue
   $net clearGuides
@@ -130,7 +129,6 @@ utl::info FLW 952 "ECO: $kept nets keep their wires and lose their guides."
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Timing after the round, on newly extracted parasitics
-set_propagated_clock [all_clocks]
 tmn_eco_timing $::env(RESULTS_DIR)/5_2_route.spef "after repair"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
