@@ -50,8 +50,8 @@ the run and commit that produced them (runs are recorded in `runs/`).
 What is closed: the function (specification, model, RTL, bench passing all ten runs
 with coverage and mutants), the RTL freeze and the locked outline, the floorplan with
 its checks, the power grid (static IR drop under 2% on both rails), scan swap, stitch and
-shift on the final netlist, routing with no overflow and no router violation, the GDS, port
-register skew, the project's own checks on it (`make project-checks`), and `make signoff`
+shift on the final netlist, routing with no overflow and no router violation, the GDS, the
+project's own checks on it (`make project-checks`), and `make signoff`
 from a clean checkout in one piece (run 013). A clean clone with an empty HOME passed
 `.ci/run` at commit d743306 in 36 min 41 s, beside run 013's detailed route (at 43c38bf in
 26 min 42 s, beside a sign-off run; the aim is 20 minutes).
