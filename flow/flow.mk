@@ -13,7 +13,7 @@ TMN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TMN_DONT_USE)'
 TMN_RESULTS = $(abspath $(TMN_WORK))/results/asap7/tmn/base
 
-.PHONY: kit synth floorplan place cts route eco final ci-place check-floorplan core-size test-withdrawn-macro clean-flow
+.PHONY: kit synth floorplan place cts route vt eco final ci-place check-floorplan core-size test-withdrawn-macro clean-flow
 
 # Run-time memory list, rebuilt on every call so that it always follows the installed kit
 kit:
@@ -40,31 +40,45 @@ route: cts
 	$(TMN_ORFS) grt
 	$(TMN_ORFS) $(TMN_RESULTS)/5_2_route.odb
 
-# Routing, then fill, the final report and the GDS. The timing ECO below is not part of it yet:
-# its detailed route has not run to the end on a full layout (see eco).
-final: route
+# Routing, the threshold-voltage pass, then fill, the final report and the GDS. The timing ECO
+# below is not part of it: its detailed route has not yet worked (see eco).
+final: vt
 	$(TMN_ORFS) route
 	$(TMN_ORFS) finish
 
-# Timing ECO (flow/tmn/eco.tcl), to run between 'route' and 'final' (make route eco final). In
-# run 012 its first detailed route read the guides of every net and reported 1,966,525 violations
-# in its first iteration; the nets that keep their wires now lose their guides, and the router
-# read 110,693 guides and began with no violation. A router result newer than the last ECO is
-# kept as 5_2_route_pre_eco.odb, which the ECO reads, so that the stage runs again from the same
-# start whenever the script's content changes. The stamp holds the checksum of the script and of
-# the hold repair it shares with the hold step (flow/tmn/hold_scope.tcl). The flow's "run"
-# target pipes the log through tee, so the stage is judged by the database it writes.
-TMN_ECO_STAMP = $(TMN_RESULTS)/5_2_eco.done
+# Stages on the routed database between detailed routing and fill, each a script of its own run
+# by the flow's "run" target: $(call TMN_ROUTED_STAGE,NAME,SCRIPT,FILES). A router result newer
+# than the stage's last run is kept as 5_2_route_pre_NAME.odb, which the script reads, so that
+# the stage runs again from the same start whenever the script or the FILES it sources change;
+# the stamp 5_2_NAME.done holds their checksum. The script writes 5_2_route_NAME.odb, copied to
+# 5_2_route.odb only once it exists (the "run" target pipes the log through tee, so the stage is
+# judged by that database), so that a failed stage leaves the router's result in place.
+define TMN_ROUTED_STAGE
+	if [ ! -f $(TMN_RESULTS)/5_2_$(1).done ] || [ $(TMN_RESULTS)/5_2_route.odb -nt $(TMN_RESULTS)/5_2_$(1).done ]; then \
+	  cp -p $(TMN_RESULTS)/5_2_route.odb $(TMN_RESULTS)/5_2_route_pre_$(1).odb; rm -f $(TMN_RESULTS)/5_2_$(1).done; \
+	fi
+	if [ "$$(cat $(TMN_RESULTS)/5_2_$(1).done 2>/dev/null)" != "$$(cat $(2) $(3) | sha1sum)" ]; then \
+	  rm -f $(TMN_RESULTS)/5_2_route_$(1).odb \
+	  && $(TMN_ORFS) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=5_2_$(1) \
+	  && test -f $(TMN_RESULTS)/5_2_route_$(1).odb \
+	  && cp -p $(TMN_RESULTS)/5_2_route_$(1).odb $(TMN_RESULTS)/5_2_route.odb \
+	  && cat $(2) $(3) | sha1sum > $(TMN_RESULTS)/5_2_$(1).done; \
+	fi
+endef
+
+# Threshold-voltage pass (flow/tmn/vt_pass.tcl): setup repair by swaps that leave the wires as
+# they are.
+vt: route
+	$(call TMN_ROUTED_STAGE,vt,flow/tmn/vt_pass.tcl,flow/tmn/routed.tcl)
+
+# Timing ECO (flow/tmn/eco.tcl), to run by hand between 'route' and 'final'. Its detailed route
+# has not yet worked: in run 012, with the guides of every net, and in run 014, with those of the
+# changed nets alone, it reported about two million violations early in its first iteration. It
+# shares the hold repair of the hold step (flow/tmn/hold_scope.tcl), the clock procedures of the
+# tree step (flow/tmn/gate_clocks.tcl) and those of the threshold-voltage pass
+# (flow/tmn/routed.tcl).
 eco:
-	if [ ! -f $(TMN_ECO_STAMP) ] || [ $(TMN_RESULTS)/5_2_route.odb -nt $(TMN_ECO_STAMP) ]; then \
-	  cp -p $(TMN_RESULTS)/5_2_route.odb $(TMN_RESULTS)/5_2_route_pre_eco.odb; rm -f $(TMN_ECO_STAMP); \
-	fi
-	if [ "$$(cat $(TMN_ECO_STAMP) 2>/dev/null)" != "$$(cat flow/tmn/eco.tcl flow/tmn/hold_scope.tcl | sha1sum)" ]; then \
-	  rm -f $(TMN_RESULTS)/5_2_route.odb \
-	  && $(TMN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tmn/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	  && test -f $(TMN_RESULTS)/5_2_route.odb \
-	  && cat flow/tmn/eco.tcl flow/tmn/hold_scope.tcl | sha1sum > $(TMN_ECO_STAMP); \
-	fi
+	$(call TMN_ROUTED_STAGE,eco,flow/tmn/eco.tcl,flow/tmn/hold_scope.tcl flow/tmn/gate_clocks.tcl flow/tmn/routed.tcl)
 
 # CI: through global placement, which ends with the scan stitch and the placement checks. The
 # stage reports are left out there, which saves minutes a stage and changes no result.

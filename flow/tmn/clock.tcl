@@ -45,20 +45,7 @@ estimate_parasitics -placement
 # and the clk_cfg registers 80 ps after it at SS, one pass having aimed each at the mean.
 tmn_rehang_gates
 estimate_parasitics -placement
-proc on_core_clock {pin} {
-  foreach clock [get_property $pin clocks] {
-    if {[get_name $clock] eq "clk_core"} { return 1 }
-  }
-  return 0
-}
-
-set register_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {[on_core_clock $pin]} { lappend register_pins $pin }
-}
-set total 0.0
-foreach pin $register_pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-set mean [expr {$total / [llength $register_pins]}]
+set mean [tmn_core_register_mean]
 set target [expr {$mean - $::env(TMN_BANK_CLOCK_LEAD_PS)}]
 
 # Each memory's clock pins join one root tree net near it (flow/tmn/gate_clocks.tcl).

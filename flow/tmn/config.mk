@@ -108,6 +108,21 @@ export CTS_CLUSTER_DIAMETER = 30
 # Leaf nets whose sinks spread over more than this (x and y extents added) are split in two
 # after the clock step's moves (flow/tmn/gate_clocks.tcl).
 export TMN_LEAF_SPAN_UM ?= 60
+# On global-route parasitics (flow/tmn/grt_repair.tcl) and again on the routed ones (the ECO),
+# each leaf net on whose clock pins the slew exceeds this at SS is split once. Clock wires
+# dominate there, so the slew at SS is about that at TT (run 013: 108 ps at SS and 105 at TT on
+# the same pin), where the sign-off allows 60.
+export TMN_ROUTED_CLOCK_SLEW_PS ?= 55
+# At the same two points, port registers further than this from the register mean (late arrival
+# at SS) get a clock buffer of their own. The sign-off allows 47 ps, counted midway between early
+# and late.
+export TMN_ROUTED_PORT_SKEW_PS ?= 30
+# Setup margin of the threshold-voltage pass on the routed wires (flow/tmn/vt_pass.tcl, and the
+# ECO's last step)
+export TMN_VT_MARGIN_PS ?= 5
+# At most this many rounds, each on the worst path to at most TMN_VT_PATHS failing endpoints
+export TMN_VT_ROUNDS ?= 8
+export TMN_VT_PATHS ?= 500
 export HOLD_SLACK_MARGIN ?= 10
 # Slew and capacitance are repaired on estimated wires with 20% to spare. In run 012 the tree
 # step's repair found 14 slew violations on placement parasitics, and sign-off found 2,291 pins
@@ -122,10 +137,13 @@ export TMN_CTS_ITERATIONS ?= 600
 export SETUP_SLACK_MARGIN ?= 0
 
 # Routing
-# Hold is repaired ahead of global routing, with both corners loaded (flow/tmn/hold.tcl). The
-# repair after global routing is left out of the first routed pass: its timing is judged on the
-# routed database, and what is left is mended by the scripted ECO stage (flow/tmn/eco.tcl).
+# Hold is repaired ahead of global routing, with both corners loaded (flow/tmn/hold.tcl). After
+# it, slew, setup and hold are repaired again on global-route parasitics (flow/tmn/grt_repair.tcl)
+# in place of the flow's own incremental repair, which would repair the hold checks at clk_cfg
+# registers that OpenSTA misreads with both corners loaded. What is left after detailed routing
+# is mended by the scripted ECO stage (flow/tmn/eco.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TMN_FLOW)/hold.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TMN_FLOW)/grt_repair.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

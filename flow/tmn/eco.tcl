@@ -1,21 +1,25 @@
 # Timing ECO on the routed database, a stage of its own between detailed routing and fill
 # (make eco). It reads 5_2_route_pre_eco.odb, which the Makefile keeps as the router's own
-# result, so the stage can run again from the same start, and writes 5_2_route.odb for the
-# fill and final steps.
+# result, so the stage can run again from the same start, and writes 5_2_route_eco.odb, which the
+# Makefile copies to 5_2_route.odb for the fill and final steps.
 #
 # One round: extracted parasitics at both corners, slew and capacitance repair, setup then hold
 # repair, legalization of the new and resized cells only, then a global route that gives guides to
 # the nets whose wires were removed and a detailed route of those nets alone. The repaired and
 # legalized database, before the global route, is kept as 5_2_eco_repaired.odb.
 #
-# The stage SDC carries the path exceptions. The functional SDC is read again once the routed
-# parasitics are in, so that the port budgets refer to a register at the mean clock arrival of the
-# routed tree; read over the stage SDC, its delays replace the old ones (unset_input_delay first
-# crashed OpenSTA in its reference-pin input delays, ORD-2018, on run 011's tree database).
+# The functional SDC is read again once the routed parasitics are in (flow/tmn/routed.tcl).
 # scan_en is released from its case analysis for the slew repair, and the hold repair runs as
 # ahead of global routing (flow/tmn/hold_scope.tcl).
+#
+# The stage is not part of make final: its detailed route has not yet worked. In run 014, with
+# guides for the changed nets alone (95,047), it reported 1,998,689 violations at 30% of its first
+# iteration, as run 012's had with the guides of every net, and was stopped; the cause is not
+# found. The router on the whole design reported 10,337 at the same point (run 013).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TMN_FLOW)/hold_scope.tcl
+source $::env(TMN_FLOW)/gate_clocks.tcl
+source $::env(TMN_FLOW)/routed.tcl
 # TMN_ECO_START=repaired starts again from the repaired database, at the global route.
 set tmn_from_repaired [expr {[info exists ::env(TMN_ECO_START)] && $::env(TMN_ECO_START) eq "repaired"}]
 if {$tmn_from_repaired} {
@@ -28,34 +32,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Parasitics from the routed wires, written to SPEF and read once for each corner, then the
-# slack they give
-proc tmn_eco_timing {spef when} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  if {$when eq "before repair" || $::tmn_from_repaired} {
-    set ::clock_tree_built 1
-    read_sdc $::env(TMN_SDC)
-    read_sdc $::env(TMN_SDC_PATHS)
-  }
-  puts "ECO: $when"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance
-}
 define_process_corner -ext_model_index 0 X
 if {!$tmn_from_repaired} {
-  tmn_eco_timing $::env(RESULTS_DIR)/5_2_route_pre_eco.spef "before repair"
+  tmn_routed_timing $::env(RESULTS_DIR)/5_2_route_pre_eco.spef "before repair" 1
 
   # Cells as they are now: only what the repair adds or resizes may move.
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+
+  # The clock first, on the routed arrivals (flow/tmn/gate_clocks.tcl). Port registers further
+  # than TMN_ROUTED_PORT_SKEW_PS from the register mean get a clock buffer of their own, on a tree
+  # net that gives the mean: in run 013, 18 of them came 47 to 73 ps after it at SS, all in one
+  # region of the tree. Leaf nets with a clock slew over TMN_ROUTED_CLOCK_SLEW_PS are split once:
+  # run 013 had 105 ps at TT (108 at SS) on one leaf net of the active set, whose 30 sinks spread
+  # over 84 um of the histogram band.
+  lassign [tmn_port_register_buffers [tmn_core_register_mean] $::env(TMN_ROUTED_PORT_SKEW_PS) eco] clock_cells clock_nets
+  lappend clock_cells {*}[tmn_split_slow_leaves $::env(TMN_ROUTED_CLOCK_SLEW_PS) 20 eco]
 
   unset_case_analysis [get_ports scan_en]
   # Slew and capacitance first: in run 011 the read decode ran through BUFx2 stages of fanout 10
@@ -75,7 +69,8 @@ if {!$tmn_from_repaired} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]
+        || [lsearch -exact $clock_cells $inst] >= 0} {
       lappend changed $inst
     } else {
       $inst setPlacementStatus LOCKED
@@ -89,8 +84,12 @@ if {!$tmn_from_repaired} {
   }
   check_placement -verbose
 
-  # The wires of every net on a changed cell go; the router lays them again.
+  # The wires of every net on a changed cell, and of the leaf nets that lost or gained a port
+  # register, go; the router lays them again.
   set nets {}
+  foreach net $clock_nets {
+    dict set nets [$net getName] $net
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -128,7 +127,9 @@ utl::info FLW 952 "ECO: $kept nets keep their wires and lose their guides."
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Timing after the round, on newly extracted parasitics
-tmn_eco_timing $::env(RESULTS_DIR)/5_2_route.spef "after repair"
+# Timing after the round, on newly extracted parasitics, then what setup still misses by
+# threshold-voltage swaps, which leave the wires as they are (flow/tmn/routed.tcl)
+tmn_routed_timing $::env(RESULTS_DIR)/5_2_route.spef "after repair" $tmn_from_repaired
+tmn_vt_setup_pass $::env(TMN_VT_MARGIN_PS)
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

@@ -322,6 +322,21 @@ proc tmn_hang_memories {bank_clocks target mean} {
   }
 }
 
+# Mean late clock arrival at the clock pins of the registers on clk_core
+proc tmn_core_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] ne "clk_core"} continue
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+      break
+    }
+  }
+  return [expr {$total / $count}]
+}
+
 # Port registers, whose port budgets are counted from the register mean, clocked near that mean.
 # The sign-off allows them 5% of the period from it; in run 011 u_lane0.u_hist.read_valid came
 # 60 ps after it at SS, on a leaf net of the tree builder's. A port register further than
@@ -412,54 +427,182 @@ proc tmn_split_wide_leaves {max_um} {
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-      }
-    }
-    if {$driver eq "" || ![tmn_is_clock_buffer $driver] || [llength $sinks] < 2} continue
-    set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
-    set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
-    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {($dx + $dy) <= $max_um * $dbu} continue
-    set sinks [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set input ""
-    foreach iterm [$driver getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "INPUT"} { set input [$iterm getNet] }
-    }
-    if {$input eq "" || $input eq "NULL"} continue
-    set master [$driver getMaster]
-    set copy [odb::dbInst_create $block $master "clkbuf_split_$count"]
-    set far [odb::dbNet_create $block "clknet_leaf_split_$count"]
-    $far setSigType CLOCK
-    foreach iterm [$copy getITerms] {
-      set direction [[$iterm getMTerm] getIoType]
-      if {$direction eq "INPUT"} { $iterm connect $input }
-      if {$direction eq "OUTPUT"} { $iterm connect $far }
-    }
-    foreach sink [lrange $sinks $half end] {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $far
-    }
-    foreach {buffer part} [list $driver [lrange $sinks 0 [expr {$half - 1}]] $copy [lrange $sinks $half end]] {
-      set x [expr {round([tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / double([llength $part]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / double([llength $part]))}]
-      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
-    }
-    utl::info FLW 970 [format "Clock: %s (%d sinks over %.0f um) split, half onto %s." \
-      [$net getName] [llength $sinks] [expr {($dx + $dy) / double($dbu)}] [$far getName]]
-    lappend queue $net $far
+    lassign [tmn_leaf_sinks $net] driver sinks
+    if {[tmn_leaf_span $sinks] <= $max_um * $dbu} continue
+    set copy [tmn_split_leaf $net split_$count]
+    if {$copy eq ""} continue
+    lappend queue $net [$block findNet clknet_leaf_split_$count]
     incr count
   }
   global_connect
   utl::info FLW 971 "Clock: $count leaf nets split."
+}
+
+# A net's driving instance and its sinks, each as {iterm x y}
+proc tmn_leaf_sinks {net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return [list $driver $sinks]
+}
+
+# Extent in x plus extent in y of the sinks, in database units
+proc tmn_leaf_span {sinks} {
+  if {![llength $sinks]} { return 0 }
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+# One leaf net split in two across its longer side: a copy of its buffer (clkbuf_NAME, driving
+# clknet_leaf_NAME), on the same input net, takes the far half of the sinks, and each buffer moves
+# to the middle of its half. Returns the copy, or nothing where the net has no clock buffer as
+# its driver or fewer than two sinks.
+proc tmn_split_leaf {net name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [tmn_leaf_sinks $net] driver sinks
+  if {$driver eq "" || ![tmn_is_clock_buffer $driver] || [llength $sinks] < 2} { return "" }
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+  set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set sinks [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} { set input [$iterm getNet] }
+  }
+  if {$input eq "" || $input eq "NULL"} { return "" }
+  set master [$driver getMaster]
+  set copy [odb::dbInst_create $block $master "clkbuf_$name"]
+  set far [odb::dbNet_create $block "clknet_leaf_$name"]
+  $far setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    set direction [[$iterm getMTerm] getIoType]
+    if {$direction eq "INPUT"} { $iterm connect $input }
+    if {$direction eq "OUTPUT"} { $iterm connect $far }
+  }
+  foreach sink [lrange $sinks $half end] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $far
+  }
+  foreach {buffer part} [list $driver [lrange $sinks 0 [expr {$half - 1}]] $copy [lrange $sinks $half end]] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / double([llength $part]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / double([llength $part]))}]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 970 [format "Clock: %s (%d sinks over %.0f um) split, half onto %s." \
+    [$net getName] [llength $sinks] [expr {($dx + $dy) / double($dbu)}] [$far getName]]
+  return $copy
+}
+
+# Leaf nets on whose register clock pins the slew exceeds limit_ps, and whose sinks spread over
+# more than min_um, each split once (tmn_split_leaf, named TAG_split_N), on global-route or
+# routed parasitics. Memory clock nets are left alone: each has one memory's pins only. Returns
+# each split net's buffer and its copy.
+proc tmn_split_slow_leaves {limit_ps min_um tag} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] $net }
+  }
+  set moved {}
+  set count 0
+  dict for {name net} $nets {
+    lassign [tmn_leaf_sinks $net] driver sinks
+    if {[tmn_leaf_span $sinks] <= $min_um * $dbu} {
+      utl::warn FLW 973 "Clock: $name has a clock slew over $limit_ps ps on sinks within $min_um um, and is not split."
+      continue
+    }
+    set copy [tmn_split_leaf $net ${tag}_split_$count]
+    if {$copy eq ""} {
+      utl::warn FLW 975 "Clock: $name has a clock slew over $limit_ps ps and no clock buffer to copy."
+      continue
+    }
+    lappend moved $driver $copy
+    incr count
+  }
+  global_connect
+  utl::info FLW 974 "Clock: $count leaf nets with a clock slew over $limit_ps ps split."
+  return $moved
+}
+
+# Port registers further than tolerance ps from the register mean, on global-route or routed
+# parasitics. Moved to another leaf net, as in the clock step, they would have to go 30 to 140 um to
+# reach one near the mean (run 013, where the late ones lie in one region of the tree). Instead
+# the registers of each leaf net that are off the mean get a buffer of their own
+# (TMN_BANK_CLOCK_BUFFER, about TMN_BANK_BUFFER_PS), at their middle, whose input joins the root
+# tree net that, with 0.3 ps a micron of wire to it, gives the mean (clkbuf_port_TAG_N). Returns
+# the buffers added and the leaf nets that lost registers.
+proc tmn_port_register_buffers {mean tolerance tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(TMN_BANK_CLOCK_BUFFER)]
+  set root_nets [tmn_root_nets]
+  set candidates [tmn_root_drivers $root_nets]
+  # not the memories' own nets, which run 50 ps early
+  set skip {}
+  foreach candidate $candidates {
+    if {[string match clknet_bank_* [[lindex $candidate 0] getName]]} { dict set skip [lindex $candidate 0] 1 }
+  }
+  set groups {}
+  set checked 0
+  foreach inst [tmn_port_registers] {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || ![dict exists $root_nets [$clock_iterm getNet]]} continue
+    incr checked
+    set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    if {$arrival eq "" || abs($arrival - $mean) <= $tolerance} continue
+    dict lappend groups [[$clock_iterm getNet] getName] [list $clock_iterm $arrival]
+  }
+  set added {}
+  set touched {}
+  set index 0
+  dict for {name members} $groups {
+    set iterms [lmap member $members { lindex $member 0 }]
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]] / double([llength $iterms]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]] / double([llength $iterms]))}]
+    set best [tmn_nearest $candidates $x $y [expr {$mean - $::env(TMN_BANK_BUFFER_PS)}] 0.2 $skip 0.3]
+    if {$best eq ""} continue
+    set buffer [odb::dbInst_create $block $master "clkbuf_port_${tag}_$index"]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_port_${tag}_$index"]
+    $net setSigType CLOCK
+    dict set touched $name [$block findNet $name]
+    foreach iterm [$buffer getITerms] {
+      set direction [[$iterm getMTerm] getIoType]
+      if {$direction eq "INPUT"} { $iterm connect [lindex $best 0] }
+      if {$direction eq "OUTPUT"} { $iterm connect $net }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend added $buffer
+    utl::info FLW 976 [format "Clock: %d port registers of %s, from %.0f to %.0f ps against a mean of %.0f ps, behind %s on %s (driven at %.0f ps, %.0f um away)." \
+      [llength $iterms] $name [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]] \
+      [tcl::mathfunc::max {*}[lmap member $members { lindex $member 1 }]] $mean [$buffer getName] \
+      [[lindex $best 0] getName] [lindex $best 1] \
+      [expr {(abs([lindex $best 2] - $x) + abs([lindex $best 3] - $y)) / double($dbu)}]]
+    incr index
+  }
+  global_connect
+  utl::info FLW 977 "Clock: $checked port registers on the root tree, $index buffers added for those further than $tolerance ps from the mean."
+  return [list $added [dict values $touched]]
 }

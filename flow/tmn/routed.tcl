@@ -1,0 +1,80 @@
+# Procedures for the stages that work on the routed database: the threshold-voltage pass
+# (flow/tmn/vt_pass.tcl) and the ECO (flow/tmn/eco.tcl).
+
+# Parasitics from the routed wires, written to SPEF and read once for each corner, then the
+# slack they give. With read_constraints, the functional SDC and its path exceptions are read
+# again, so that the port budgets refer to a register at the mean clock arrival of the routed
+# tree; read over the stage SDC, its delays replace the old ones (unset_input_delay first
+# crashed OpenSTA in its reference-pin input delays, ORD-2018, on run 011's tree database).
+proc tmn_routed_timing {spef when read_constraints} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  if {$read_constraints} {
+    set ::clock_tree_built 1
+    read_sdc $::env(TMN_SDC)
+    read_sdc $::env(TMN_SDC_PATHS)
+  }
+  puts "Routed parasitics, $when:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance
+}
+
+# Setup repair by threshold-voltage swaps alone: the cells of the three flavours share their
+# outlines and pins, so the wires stay as they are and need no new route. The resizer's own
+# swap (repair_timing -sequence vt_swap) stopped the session on a routed database (signal 11 in
+# grt::GlobalRouter::addDirtyNet from dbInst::swapMaster, on run 013's, with and without the
+# global router's guides), so the swaps are made here with replace_cell, which does not call
+# the global router. Each round takes the worst path to each failing endpoint, up to
+# TMN_VT_PATHS of them, and moves every cell on them one flavour faster (RVT to LVT, LVT to
+# SLVT) where that flavour is not barred; it stops when no endpoint is below the margin or a
+# round finds nothing to swap.
+proc tmn_vt_faster {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc tmn_vt_setup_pass {margin} {
+  set db [ord::get_db]
+  set total 0
+  for {set round 1} {$round <= $::env(TMN_VT_ROUNDS)} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count $::env(TMN_VT_PATHS) \
+      -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} break
+    set swaps {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} continue
+        set inst [$pin instance]
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL"} continue
+        set name [$db_inst getName]
+        if {[dict exists $swaps $name]} continue
+        set faster [tmn_vt_faster [[$db_inst getMaster] getName]]
+        if {$faster eq "" || [$db findMaster $faster] eq "NULL"} continue
+        if {[get_property [lindex [get_lib_cells */$faster] 0] dont_use]} continue
+        dict set swaps $name [list $inst $faster]
+      }
+    }
+    if {![dict size $swaps]} break
+    dict for {name swap} $swaps {
+      replace_cell {*}$swap
+    }
+    incr total [dict size $swaps]
+    puts [format "Threshold-voltage pass, round %d: %d paths below %.1f ps, %d cells made faster; worst setup slack now %.2f ps." \
+      $round [llength $ends] $margin [dict size $swaps] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  }
+  puts "After the threshold-voltage pass ($total swaps):"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
