@@ -1,10 +1,11 @@
 ECO on run 013's routed database
 ================================
 
-Run 014 is the timing ECO (``make eco``, ``flow/tmn/eco.tcl``) on run 013's routed database, at
-twelve threads, with the clock corrections that run 013's sign-off called for added to the
-script: port registers further than 30 ps from the register mean get a clock buffer of their
-own, and leaf nets with a clock slew over 55 ps at SS are split once
+Run 014 is the timing ECO (``make eco``, ``flow/tmn/eco.tcl``; its repair and clock steps as
+committed in 1b8d85c) on run 013's routed database, at twelve threads, with the clock
+corrections that run 013's sign-off called for added to the script: port registers further
+than 30 ps from the register mean get a clock buffer of their own, and leaf nets with a clock
+slew over 55 ps at SS are split once
 (``flow/tmn/gate_clocks.tcl``). Its repair ran to the end; its detailed route was stopped early
 in its first iteration with about two million violations, so run 014 gives no layout. The
 figures are from the stage's log.

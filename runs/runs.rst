@@ -74,9 +74,9 @@ are beside this table.
      - -843 after the tree, -523 after 450 repair passes
      - -636,947 to -392,838
      - not reached
-     - 
+     -
      - not run
-     - 
+     -
      - ``006-first-clock-tree.rst``
    * - 007
      - 6684c30
@@ -148,3 +148,13 @@ are beside this table.
      - sign-off drc passes; 0 router violations
      - 33,092 (synthesis); 36,070 routed (56.7%)
      - ``013-make-signoff-one-piece.rst``
+   * - 014
+     - f9fdff7 (frozen)
+     - the timing ECO on run 013's routed database (the repair and clock steps of commit 1b8d85c's script): repair done, detailed route stopped
+     - -255.0 on the routed parasitics; -11.75 after the ECO's repair (not routed)
+     - -18,182 on the routed parasitics
+     - met in the repair's scope with 3,802 buffers (not routed)
+     - none
+     - 1,998,689 router violations at 30% of the first iteration; stopped
+     -
+     - ``014-eco-on-run-013.rst``

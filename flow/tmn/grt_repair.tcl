@@ -39,13 +39,17 @@ tmn_grt_report "before repair"
 # with a clock slew over TMN_ROUTED_CLOCK_SLEW_PS are split once. In run 013 both were first
 # seen on the routed layout: 18 port registers 47 to 73 ps after the mean at SS, in one region
 # of the tree, and 105 ps of clock slew at TT on one leaf net of the active set.
-# The new nets get their global routes before parasitics are estimated again: without them the
-# estimate stops the slew repair (EST-0104, inconsistent parasitics state; run 015's first
-# global route).
+# The design is then legalized and routed globally again as a whole. Without new routes for the
+# new nets the estimate stopped the slew repair (EST-0104, inconsistent parasitics state), and an
+# incremental global route stopped in its detailed placement (signal 11 in
+# grt::GlobalRouter::addDirtyNet, the global router having no entry for the nets made here), both
+# on run 015's global route.
 source $::env(TMN_FLOW)/gate_clocks.tcl
 tmn_port_register_buffers [tmn_core_register_mean] $::env(TMN_ROUTED_PORT_SKEW_PS) grt
 tmn_split_slow_leaves $::env(TMN_ROUTED_CLOCK_SLEW_PS) 20 grt
-tmn_grt_reroute congestion_post_clock.rpt
+detailed_placement
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
 
 unset_case_analysis [get_ports scan_en]
 repair_design_helper

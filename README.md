@@ -18,9 +18,10 @@ one piece on a clean clone of commit a2d804e: synthesis to GDS, `make project-ch
 whole `signoff run signoff/tmn.toml --record` (both modes, flat), in 5 h 38 min at eleven
 threads (record in `runs/013-make-signoff-one-piece.rst`). Its verdict is SIGNOFF OPEN: 25 checks pass, and all that fails is on the pending list. IR drop, routing, DRC
 and LVS pass. Its open items are slack, electrical and clocks (clock slew and port skew), each in `signoff/pending`
-with its figure and cause. The timing ECO, which is not part of `make signoff`, now routes only
-the nets it changes, but its route has not yet run to the end (see below). Figures below name
-the run and commit that produced them (runs are recorded in `runs/`).
+with its figure and cause. Since run 013 the flow repairs slew and setup on global-route
+parasitics, corrects port-register skew and clock slew there, and ends routing with a
+threshold-voltage pass (commit 1b8d85c); no sign-off run has yet been made with it (see below).
+Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -31,8 +32,8 @@ the run and commit that produced them (runs are recorded in `runs/`).
 | no 256x128 memory | none in netlist or GDS | none in the synthesized and final netlists and the GDS | `scripts/check_withdrawn.py`, run 013 |
 | core clock, setup at SS with OCV, placed | WNS at least -47 ps (5% of 943 ps) | -26.0 ps, TNS -0.03 ns, after placement repair with ideal clocks | run 013 |
 | core clock, setup at SS after the tree | 943 ps | -30.5 ps, TNS -0.07 ns, placement parasitics | run 013 |
-| core clock, setup at SS, signed off | 943 ps | open: -255.0 ps, 433 endpoints, TNS -15.9 ns, on the register read decode; on run 012 the ECO's repair reached -10 ps on the routed parasitics, but its route has not run to the end | sign-off `slack`, run 013 |
-| hold | 8 ps uncertainty | open: -59.0 ps at FF (603 endpoints), -43.9 at TT, -25.2 at SS, on the copy from the staged set into the active set; on run 012 the ECO's repair met it within its scope, but its route has not run to the end | sign-off `slack`, run 013 |
+| core clock, setup at SS, signed off | 943 ps | open: -255.0 ps, 433 endpoints, TNS -15.9 ns, on the register read decode; on run 014 the ECO's repair reached -11.75 ps on the routed parasitics, but its route failed | sign-off `slack`, run 013 |
+| hold | 8 ps uncertainty | open: -59.0 ps at FF (603 endpoints), -43.9 at TT, -25.2 at SS, on the copy from the staged set into the active set; on run 014 the ECO's repair met it within its scope, but its route failed | sign-off `slack`, run 013 |
 | configuration clock | 1,887 ps | 1,886 ps, generated from the core clock | `constraints/tmn_func.sdc` |
 | outline at 52%, 3.5:1 (locked) | from the frozen RTL's synthesized area | 33,092 um2 (19,609 um2 standard cells, 13,483 um2 memories): core 475.200 x 133.92 um (3.55:1), die 479.52 x 138.24 um | run 011, `make core-size` |
 | utilization | 52% at the start | 56.7% after routing (the halves differ by 4.4 points) | `scripts/utilization.tcl`, run 013 |
@@ -56,33 +57,39 @@ from a clean checkout in one piece (run 013). A clean clone with an empty HOME p
 `.ci/run` at commit d743306 in 36 min 41 s, beside run 013's detailed route (at 43c38bf in
 26 min 42 s, beside a sign-off run; the aim is 20 minutes).
 
-What is open, with the cause found so far (details in `runs/013-make-signoff-one-piece.rst`
-and `runs/012-grid-clock-and-hold-rework.rst`):
+What is open, with the cause found so far (details in `runs/013-make-signoff-one-piece.rst`,
+`runs/014-eco-on-run-013.rst` and `runs/012-grid-clock-and-hold-rework.rst`):
 
 - Setup, -255.0 ps at SS (433 endpoints): the register read decode from the `clk_cfg`
   address register runs through BUFx2 stages of fanout 10 left by synthesis, with slews up to
-  646 ps after routing.
-- Hold, -59.0 ps at FF (603 endpoints): the copy from the staged set into the active set,
-  between two gated branches whose clocks were balanced on placement parasitics; shift-mode
+  646 ps after routing. Placement parasitics understate these nets (-30.5 ps after the tree);
+  global-route parasitics read them within 18 ps of the routed ones (-273.5 ps on run 013's
+  global route). The flow now repairs slew and setup on those parasitics ahead of detailed
+  routing (`flow/tmn/grt_repair.tcl`, commit 1b8d85c): on run 013's global route, by hand, that
+  took setup to -33.8 ps and fixed 366 slew violations. What setup still misses on the routed
+  wires goes to a threshold-voltage pass that changes no wire (`flow/tmn/vt_pass.tcl`, `make vt`,
+  part of `make final`): alone on run 013's routed database it took setup from -255.0 to
+  -140.2 ps with 1,033 swaps.
+- Hold, -59.0 ps at FF (603 endpoints): the copy from the staged set into the active set; the
+  capture side's leaf net spread 30 sinks over 84 um (81 ps of wire on it at FF). Shift-mode
   hold -59.0 ps at FF as well.
 - Electrical: 1,180 pins over the slew limit at SS (run 012: 2,291, before the 20% repair
-  margin), the worst on stages like those of the read decode.
-- Clock slew: 57 clock pins of the active set's branch at up to 105 ps at TT, against 60, on a
-  leaf net wider than its cluster setting; the leaf split came after run 013 (below).
-- Port skew: `u_regs.reset_q`, a kept copy of the late reset, ends 73 ps after the register
-  mean at SS (18 of 307 port registers over 47 ps), where run 012 had none over; the cause is
-  not examined yet.
-- The timing ECO's route. Its first detailed route (run 012) read the guides of every net and
-  reported 1,966,525 violations in its first iteration: the router lays every net that has
-  guides, so the nets that kept their wires got a second copy of them. The nets that keep
-  their wires now lose their guides (commit d743306); on run 012 the router then read 110,693
-  guides and had no violation at 10% of its first iteration, but it was stopped there, at
-  38 GB, to leave the machine's memory to run 013's route. Its repair on run 012's routed
-  parasitics reaches setup -10 ps with hold met in its scope, so it is the next step on run
-  013's database; `make final` and `make signoff` leave it out until its route has run to the
-  end.
-- The clock step now splits leaf nets wider than 60 um (commit 623279a; on run 012's
-  placement, 63 splits and setup after the tree -13.2 ps). Run 013 predates it.
+  margin), the worst on stages like those of the read decode; repaired now on global-route
+  parasitics (above).
+- Clock slew: 57 clock pins of the active set's branch at up to 105 ps at TT, against 60, on
+  that same leaf net. The clock step now splits leaf nets wider than 60 um (commit 623279a),
+  and leaf nets with over 55 ps of clock slew on global-route parasitics are split again there.
+- Port skew: 18 of 307 port registers 47 to 73 ps after the register mean at SS, `u_regs.reset_q`
+  the worst. They lie on leaf nets in one region of the tree that came about 30 ps later after
+  routing than at the tree step, where the port registers were moved to leaves within 31 to 34
+  ps of the mean. On global-route parasitics, port registers further than 30 ps from the mean
+  now get a clock buffer of their own on a tree net that gives the mean (commit 1b8d85c).
+- The timing ECO's route. In run 014, on run 013's routed database, its repair reached setup
+  -11.75 ps with hold met in its scope, but its detailed route reported 1,998,689 violations at
+  30% of its first iteration (the router on the whole design: 10,337 at that point) and was
+  stopped. Run 012's had reported 1,966,525 with the guides of every net, so the guides were
+  not the cause, and the cause is not found. The ECO stays out of `make final`.
+- Run 015, the flow at commit 1b8d85c from run 013's placement, has not yet been routed.
 - Every open item is listed with its figure in `signoff/pending`; the worst paths of
   each mode and corner are in `runs/013-excerpts/paths.txt`.
 
@@ -114,8 +121,8 @@ clock step walks through inverters; the root tree holds none.
 | `make ci` | the CI test command: the generated tables, the model tests, `signoff run --only lock,design,bench,coverage,mutants`, the withdrawn-shape test, and side by side the flow through global placement with its checks, the floorplan check, `signoff run --early` on the placed database and the memory plan |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the implementation flow by stage, in `build/tmn` |
-| `make eco` | the timing ECO on the routed database, between `route` and `final`; not part of `final` until its route has run to the end (on run 012 its repair reached -10 ps of setup; its route, which now lays only the changed nets, was stopped in its first iteration to leave memory to run 013). `TMN_ECO_START=repaired` restarts it from its repaired database |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `vt`, `final` | the implementation flow by stage, in `build/tmn`; `vt` is the threshold-voltage pass on the routed wires, between `route` and the fill of `final` |
+| `make eco` | the timing ECO on the routed database, by hand between `route` and `final`; not part of `final`, since its detailed route has not yet worked (run 014: 1,998,689 violations at 30% of its first iteration). `TMN_ECO_START=repaired` restarts it from its repaired database |
 | `make project-checks` | the project's own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT share, utilization, clock report at both corners, memory plan, withdrawn shape |
 | `make pictures RUN=NNN` | the routed-layout picture and the run's IR map of the flow, from the flow's final images |
 | `make signoff` | rebuilds the level from a clean checkout to GDS and runs the project's own checks and the whole sign-off with `--record`. Its last run is run 013, on a clean clone of commit a2d804e at eleven threads (`make signoff NUM_CORES=11`), 5 h 38 min, verdict SIGNOFF OPEN |
