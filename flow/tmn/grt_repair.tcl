@@ -1,6 +1,5 @@
 # Slew and setup repair on global-route parasitics, sourced after global routing
-# (POST_GLOBAL_ROUTE_TCL), ahead of detailed routing, with the clock corrections that routing
-# showed to be needed.
+# (POST_GLOBAL_ROUTE_TCL), ahead of detailed routing.
 #
 # Placement parasitics understate the long nets. On run 013's global route the register read
 # decode missed setup by 273 ps at SS (a NOR2x1 at 270 ps of slew into 12.7 fF, BUFx2 stages of
@@ -34,22 +33,12 @@ proc tmn_grt_reroute {report} {
 estimate_parasitics -global_routing
 tmn_grt_report "before repair"
 
-# The clock first (flow/tmn/gate_clocks.tcl): port registers further than
-# TMN_ROUTED_PORT_SKEW_PS from the register mean get a clock buffer of their own, and leaf nets
-# with a clock slew over TMN_ROUTED_CLOCK_SLEW_PS are split once. In run 013 both were first
-# seen on the routed layout: 18 port registers 47 to 73 ps after the mean at SS, in one region
-# of the tree, and 105 ps of clock slew at TT on one leaf net of the active set.
-# The design is then legalized and routed globally again as a whole. Without new routes for the
-# new nets the estimate stopped the slew repair (EST-0104, inconsistent parasitics state), and an
-# incremental global route stopped in its detailed placement (signal 11 in
-# grt::GlobalRouter::addDirtyNet, the global router having no entry for the nets made here), both
-# on run 015's global route.
-source $::env(TMN_FLOW)/gate_clocks.tcl
-tmn_port_register_buffers [tmn_core_register_mean] $::env(TMN_ROUTED_PORT_SKEW_PS) grt
-tmn_split_slow_leaves $::env(TMN_ROUTED_CLOCK_SLEW_PS) 20 grt
-detailed_placement
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
+# The clock corrections that routing showed to be needed (port registers off the register mean
+# behind a buffer of their own, leaf nets with too much clock slew split, flow/tmn/gate_clocks.tcl)
+# are not made here. Tried here on run 015's global route, their new nets stopped the slew repair
+# (EST-0104, inconsistent parasitics state), after an incremental global route (which itself
+# stopped with signal 11 in grt::GlobalRouter::addDirtyNet in its detailed placement) and after a
+# whole one alike. Only the ECO makes them, on routed parasitics.
 
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
