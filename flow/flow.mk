@@ -36,8 +36,11 @@ place: synth
 cts: place
 	$(TMN_ORFS) CORNERS=slow cts
 
+# Global route, then the project's repair and clock corrections on its parasitics
+# (flow/tmn/grt_repair.tcl), then detailed route.
 route: cts
 	$(TMN_ORFS) grt
+	$(call TMN_DB_STAGE,5_1_grt,repair,flow/tmn/grt_repair.tcl,flow/tmn/gate_clocks.tcl)
 	$(TMN_ORFS) $(TMN_RESULTS)/5_2_route.odb
 
 # Routing, the threshold-voltage pass, then fill, the final report and the GDS. The timing ECO
@@ -46,30 +49,31 @@ final: vt
 	$(TMN_ORFS) route
 	$(TMN_ORFS) finish
 
-# Stages on the routed database between detailed routing and fill, each a script of its own run
-# by the flow's "run" target: $(call TMN_ROUTED_STAGE,NAME,SCRIPT,FILES). A router result newer
-# than the stage's last run is kept as 5_2_route_pre_NAME.odb, which the script reads, so that
-# the stage runs again from the same start whenever the script or the FILES it sources change;
-# the stamp 5_2_NAME.done holds their checksum. The script writes 5_2_route_NAME.odb, copied to
-# 5_2_route.odb only once it exists (the "run" target pipes the log through tee, so the stage is
-# judged by that database), so that a failed stage leaves the router's result in place.
-define TMN_ROUTED_STAGE
-	if [ ! -f $(TMN_RESULTS)/5_2_$(1).done ] || [ $(TMN_RESULTS)/5_2_route.odb -nt $(TMN_RESULTS)/5_2_$(1).done ]; then \
-	  cp -p $(TMN_RESULTS)/5_2_route.odb $(TMN_RESULTS)/5_2_route_pre_$(1).odb; rm -f $(TMN_RESULTS)/5_2_$(1).done; \
+# Stages of the project's own on a database of the flow, each a script run by the flow's "run"
+# target: $(call TMN_DB_STAGE,STEM,NAME,SCRIPT,FILES) on STEM.odb (5_1_grt after global
+# routing, 5_2_route after detailed routing). A flow result newer than the stage's last run is
+# kept as STEM_pre_NAME.odb, which the script reads, so that the stage runs again from the same
+# start whenever the script or the FILES it sources change; the stamp STEM_NAME.done holds their
+# checksum. The script writes STEM_NAME.odb, copied to STEM.odb only once it exists (the "run"
+# target pipes the log through tee, so the stage is judged by that database), so that a failed
+# stage leaves the flow's result in place.
+define TMN_DB_STAGE
+	if [ ! -f $(TMN_RESULTS)/$(1)_$(2).done ] || [ $(TMN_RESULTS)/$(1).odb -nt $(TMN_RESULTS)/$(1)_$(2).done ]; then \
+	  cp -p $(TMN_RESULTS)/$(1).odb $(TMN_RESULTS)/$(1)_pre_$(2).odb; rm -f $(TMN_RESULTS)/$(1)_$(2).done; \
 	fi
-	if [ "$$(cat $(TMN_RESULTS)/5_2_$(1).done 2>/dev/null)" != "$$(cat $(2) $(3) | sha1sum)" ]; then \
-	  rm -f $(TMN_RESULTS)/5_2_route_$(1).odb \
-	  && $(TMN_ORFS) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=5_2_$(1) \
-	  && test -f $(TMN_RESULTS)/5_2_route_$(1).odb \
-	  && cp -p $(TMN_RESULTS)/5_2_route_$(1).odb $(TMN_RESULTS)/5_2_route.odb \
-	  && cat $(2) $(3) | sha1sum > $(TMN_RESULTS)/5_2_$(1).done; \
+	if [ "$$(cat $(TMN_RESULTS)/$(1)_$(2).done 2>/dev/null)" != "$$(cat $(3) $(4) | sha1sum)" ]; then \
+	  rm -f $(TMN_RESULTS)/$(1)_$(2).odb \
+	  && $(TMN_ORFS) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(1)_$(2) \
+	  && test -f $(TMN_RESULTS)/$(1)_$(2).odb \
+	  && cp -p $(TMN_RESULTS)/$(1)_$(2).odb $(TMN_RESULTS)/$(1).odb \
+	  && cat $(3) $(4) | sha1sum > $(TMN_RESULTS)/$(1)_$(2).done; \
 	fi
 endef
 
 # Threshold-voltage pass (flow/tmn/vt_pass.tcl): setup repair by swaps that leave the wires as
 # they are.
 vt: route
-	$(call TMN_ROUTED_STAGE,vt,flow/tmn/vt_pass.tcl,flow/tmn/routed.tcl)
+	$(call TMN_DB_STAGE,5_2_route,vt,flow/tmn/vt_pass.tcl,flow/tmn/routed.tcl)
 
 # Timing ECO (flow/tmn/eco.tcl), to run by hand between 'route' and 'final'. Its detailed route
 # has not yet worked: in run 012, with the guides of every net, and in run 014, with those of the
@@ -78,7 +82,7 @@ vt: route
 # tree step (flow/tmn/gate_clocks.tcl) and those of the threshold-voltage pass
 # (flow/tmn/routed.tcl).
 eco:
-	$(call TMN_ROUTED_STAGE,eco,flow/tmn/eco.tcl,flow/tmn/hold_scope.tcl flow/tmn/gate_clocks.tcl flow/tmn/routed.tcl)
+	$(call TMN_DB_STAGE,5_2_route,eco,flow/tmn/eco.tcl,flow/tmn/hold_scope.tcl flow/tmn/gate_clocks.tcl flow/tmn/routed.tcl)
 
 # CI: through global placement, which ends with the scan stitch and the placement checks. The
 # stage reports are left out there, which saves minutes a stage and changes no result.

@@ -138,12 +138,12 @@ export SETUP_SLACK_MARGIN ?= 0
 
 # Routing
 # Hold is repaired ahead of global routing, with both corners loaded (flow/tmn/hold.tcl). After
-# it, slew, setup and hold are repaired again on global-route parasitics (flow/tmn/grt_repair.tcl)
-# in place of the flow's own incremental repair, which would repair the hold checks at clk_cfg
-# registers that OpenSTA misreads with both corners loaded. What is left after detailed routing
-# is mended by the scripted ECO stage (flow/tmn/eco.tcl).
+# global routing, slew and setup are repaired again on its parasitics, with the clock
+# corrections, in a stage of the project's (flow/tmn/grt_repair.tcl, make route), in place of the
+# flow's own incremental repair, which would repair the hold checks at clk_cfg registers that
+# OpenSTA misreads with both corners loaded. After detailed routing a threshold-voltage pass
+# mends what setup still misses (flow/tmn/vt_pass.tcl, make vt).
 export PRE_GLOBAL_ROUTE_TCL = $(TMN_FLOW)/hold.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TMN_FLOW)/grt_repair.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,48 @@
+Repair at global route
+======================
+
+Run 015 takes run 013's synthesis, floorplan and placement (the same frozen RTL, f9fdff7, and the
+same flow up to placement) through the tree and routing with the flow of commit 9873ddd:
+
+- the clock step splits leaf nets wider than 60 um (commit 623279a);
+- after global routing, slew and setup are repaired on global-route parasitics
+  (``flow/tmn/grt_repair.tcl``, here still a hook of the global-route step), with
+  ``-skip_buffer_removal`` so that the hold step's buffers stay;
+- after detailed routing, a threshold-voltage pass (``make vt``) mends what setup still misses
+  without touching a wire.
+
+The clock corrections on global-route parasitics (port registers off the mean behind a buffer of
+their own, leaf nets with too much clock slew split) are not in it: in the hook their new nets
+stopped the slew repair (EST-0104) after an incremental global route and after a whole one, the
+incremental one having also stopped once in its detailed placement (signal 11 in
+``grt::GlobalRouter::addDirtyNet``). The repair has since become a stage of its own
+(``make route``), where the corrections run.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - time
+     - result (SS setup with the functional constraints)
+   * - tree and clock step (slow corner alone)
+     - 4
+     - 18 min 6 s
+     - 99 of 302 port registers moved, 56 leaf nets split; WNS -31.4 ps, TNS -0.08 ns
+       (placement parasitics; run 013: -30.5 ps)
+   * - hold repair, global route and the repair on its parasitics (both corners)
+     - 14
+     - 37 min 34 s
+     - hold 4,205 endpoints, 6,295 buffers (placement parasitics); no overflow, 1,363,508 um;
+       on global-route parasitics before the repair setup -278.9 ps, TNS -33.9 ns, slew up to
+       524 ps; the repair fixed 358 slew violations (618 buffers, 87 resized) and took setup to
+       -27.3 ps, TNS -0.32 ns (768 resized, 589 of them to a faster flavour, 38 buffers, 4
+       clones); the clock net into ``clkbuf_split_55`` (a copy from the tree step's split) shows
+       373 ps of slew there, which no repair touches
+   * - detailed route
+     - 14
+     - running at this record's commit
+     -
