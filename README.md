@@ -20,7 +20,8 @@ threads (record in `runs/013-make-signoff-one-piece.rst`). Its verdict is SIGNOF
 and LVS pass. Its open items are slack, electrical and clocks (clock slew and port skew), each in `signoff/pending`
 with its figure and cause. Since run 013 the flow repairs slew and setup on global-route
 parasitics, corrects port-register skew and clock slew there, and ends routing with a
-threshold-voltage pass (commit 1b8d85c); no sign-off run has yet been made with it (see below).
+threshold-voltage pass (commits 1b8d85c to 65f1ce7); no sign-off run has yet been made with it
+(see below).
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
@@ -65,8 +66,9 @@ What is open, with the cause found so far (details in `runs/013-make-signoff-one
   646 ps after routing. Placement parasitics understate these nets (-30.5 ps after the tree);
   global-route parasitics read them within 18 ps of the routed ones (-273.5 ps on run 013's
   global route). The flow now repairs slew and setup on those parasitics ahead of detailed
-  routing (`flow/tmn/grt_repair.tcl`, commit 1b8d85c): on run 013's global route, by hand, that
-  took setup to -33.8 ps and fixed 366 slew violations. What setup still misses on the routed
+  routing, in a stage of its own between global and detailed routing (`flow/tmn/grt_repair.tcl`,
+  commit 65f1ce7): on run 013's global route it fixed 364 slew violations and took setup to
+  -43.6 ps (32 endpoints), with the clock corrections below. What setup still misses on the routed
   wires goes to a threshold-voltage pass that changes no wire (`flow/tmn/vt_pass.tcl`, `make vt`,
   part of `make final`): alone on run 013's routed database it took setup from -255.0 to
   -140.2 ps with 1,033 swaps.
@@ -78,18 +80,25 @@ What is open, with the cause found so far (details in `runs/013-make-signoff-one
   parasitics (above).
 - Clock slew: 57 clock pins of the active set's branch at up to 105 ps at TT, against 60, on
   that same leaf net. The clock step now splits leaf nets wider than 60 um (commit 623279a),
-  and leaf nets with over 55 ps of clock slew on global-route parasitics are split again there.
+  and the global-route stage splits again leaf nets with over 55 ps of clock slew on its
+  parasitics (14 on run 013's global route).
 - Port skew: 18 of 307 port registers 47 to 73 ps after the register mean at SS, `u_regs.reset_q`
   the worst. They lie on leaf nets in one region of the tree that came about 30 ps later after
   routing than at the tree step, where the port registers were moved to leaves within 31 to 34
-  ps of the mean. On global-route parasitics, port registers further than 30 ps from the mean
-  now get a clock buffer of their own on a tree net that gives the mean (commit 1b8d85c).
+  ps of the mean. On global-route parasitics, which show the same registers off the mean, those
+  further than 30 ps from it now get a clock buffer of their own on a tree net that gives the
+  mean (12 buffers on run 013's global route, commit 65f1ce7).
 - The timing ECO's route. In run 014, on run 013's routed database, its repair reached setup
   -11.75 ps with hold met in its scope, but its detailed route reported 1,998,689 violations at
   30% of its first iteration (the router on the whole design: 10,337 at that point) and was
   stopped. Run 012's had reported 1,966,525 with the guides of every net, so the guides were
   not the cause, and the cause is not found. The ECO stays out of `make final`.
-- Run 015, the flow at commit 1b8d85c from run 013's placement, has not yet been routed.
+- Run 015, run 013's placement through the tree and global routing with the repair at global
+  route (then a hook, without the clock corrections; commit 9873ddd), reached setup -27.3 ps
+  (TNS -0.32 ns) on global-route parasitics, against -278.9 ps before the repair; its detailed
+  route had not finished at this commit (`runs/015-repair-at-global-route.rst`). A clock net
+  into a buffer copied by the tree step's leaf split shows 373 ps of slew there (`clkbuf_split_55`),
+  which no repair touches; not examined yet.
 - Every open item is listed with its figure in `signoff/pending`; the worst paths of
   each mode and corner are in `runs/013-excerpts/paths.txt`.
 
@@ -121,7 +130,7 @@ clock step walks through inverters; the root tree holds none.
 | `make ci` | the CI test command: the generated tables, the model tests, `signoff run --only lock,design,bench,coverage,mutants`, the withdrawn-shape test, and side by side the flow through global placement with its checks, the floorplan check, `signoff run --early` on the placed database and the memory plan |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `vt`, `final` | the implementation flow by stage, in `build/tmn`; `vt` is the threshold-voltage pass on the routed wires, between `route` and the fill of `final` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `vt`, `final` | the implementation flow by stage, in `build/tmn`; `route` is global route, the repair and clock corrections on its parasitics, and detailed route; `vt` is the threshold-voltage pass on the routed wires, between `route` and the fill of `final` |
 | `make eco` | the timing ECO on the routed database, by hand between `route` and `final`; not part of `final`, since its detailed route has not yet worked (run 014: 1,998,689 violations at 30% of its first iteration). `TMN_ECO_START=repaired` restarts it from its repaired database |
 | `make project-checks` | the project's own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT share, utilization, clock report at both corners, memory plan, withdrawn shape |
 | `make pictures RUN=NNN` | the routed-layout picture and the run's IR map of the flow, from the flow's final images |
