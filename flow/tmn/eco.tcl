@@ -3,10 +3,11 @@
 # result, so the stage can run again from the same start, and writes 5_2_route_eco.odb, which the
 # Makefile copies to 5_2_route.odb for the fill and final steps.
 #
-# One round: extracted parasitics at both corners, slew and capacitance repair, setup then hold
-# repair, legalization of the new and resized cells only, then a global route that gives guides to
-# the nets whose wires were removed and a detailed route of those nets alone. The repaired and
-# legalized database, before the global route, is kept as 5_2_eco_repaired.odb.
+# One round: extracted parasitics at both corners, the clock corrections, slew and capacitance
+# repair, setup then hold repair, legalization of the new and resized cells only, then a global
+# route that gives guides to the nets whose wires were removed, a detailed route of those nets
+# alone and the threshold-voltage pass. The repaired and legalized database, before the global
+# route, is kept as 5_2_eco_repaired.odb.
 #
 # The functional SDC is read again once the routed parasitics are in (flow/tmn/routed.tcl).
 # scan_en is released from its case analysis for the slew repair, and the hold repair runs as
@@ -84,8 +85,8 @@ if {!$tmn_from_repaired} {
   }
   check_placement -verbose
 
-  # The wires of every net on a changed cell, and of the leaf nets that lost or gained a port
-  # register, go; the router lays them again.
+  # The wires of every net on a changed cell, and of the leaf nets that lost port registers to
+  # their new buffers, go; the router lays them again.
   set nets {}
   foreach net $clock_nets {
     dict set nets [$net getName] $net
