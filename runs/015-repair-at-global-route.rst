@@ -46,3 +46,15 @@ Stages
      - 14
      - running at this record's commit
      -
+
+The clock net into ``clkbuf_split_55``
+--------------------------------------
+
+The 373 ps of slew at ``clkbuf_split_55/A`` (global-route parasitics, SS) come from the tree
+step's leaf split. Each copy of a leaf buffer hangs on the leaf buffer's own input net, so the
+active set's upper net ``clknet_3_3__leaf_u_regs.active_clk`` now drives nine copies beside its
+ten leaf buffers and a dummy load, 19 BUFx24 inputs spread over about 80 x 28 um, from one
+BUFx24. The split doubles the load of the net above each leaf it splits, and nothing splits or
+buffers that net in turn. Not yet mended: a split of the upper nets whose load the leaf split
+has raised, by the same procedure one level up, would be the next step.
+
