@@ -73,8 +73,9 @@ What is open, with the cause found so far (details in `runs/013-make-signoff-one
   part of `make final`): alone on run 013's routed database it took setup from -255.0 to
   -140.2 ps with 1,033 swaps.
 - Hold, -59.0 ps at FF (603 endpoints): the copy from the staged set into the active set; the
-  capture side's leaf net spread 30 sinks over 84 um (81 ps of wire on it at FF). Shift-mode
-  hold -59.0 ps at FF as well.
+  capture side's leaf net spread 30 sinks over 84 um, and its stage took 82 ps at FF against
+  37 ps on the launch side. Shift-mode hold -59.0 ps at FF as well, and -40.2 ps at SS from the
+  AXI input `s_axil_bready` into a `clk_cfg` register, which the hold repair leaves out.
 - Electrical: 1,180 pins over the slew limit at SS (run 012: 2,291, before the 20% repair
   margin), the worst on stages like those of the read decode; repaired now on global-route
   parasitics (above).
@@ -97,8 +98,10 @@ What is open, with the cause found so far (details in `runs/013-make-signoff-one
   route (then a hook, without the clock corrections; commit 9873ddd), reached setup -27.3 ps
   (TNS -0.32 ns) on global-route parasitics, against -278.9 ps before the repair; its detailed
   route had not finished at this commit (`runs/015-repair-at-global-route.rst`). A clock net
-  into a buffer copied by the tree step's leaf split shows 373 ps of slew there (`clkbuf_split_55`),
-  which no repair touches; not examined yet.
+  into a buffer copied by the tree step's leaf split shows 373 ps of slew there
+  (`clkbuf_split_55`), which no repair touches: each copy hangs on its leaf buffer's input net,
+  whose load the split doubles (19 BUFx24 inputs on the active set's upper net). Splitting the
+  upper nets in turn is not yet done.
 - Every open item is listed with its figure in `signoff/pending`; the worst paths of
   each mode and corner are in `runs/013-excerpts/paths.txt`.
 
@@ -108,6 +111,12 @@ against 287 ps with the fast corner alone, run 011's tree). Run 011's hold repai
 buffers on the register read paths, which sign-off, one corner at a time, saw as a 390 ps setup
 miss. The flow now repairs setup at the tree with the slow corner alone and hold with both
 corners, leaving the checks at `clk_cfg` registers out of the repair (`flow/tmn/hold.tcl`).
+On a routed database the resizer's own threshold-voltage swap stops the session (signal 11 in
+the global router's `addDirtyNet`, from `swapMaster`), so the pass swaps with `replace_cell`.
+Clock nets made by the project's scripts after a global route stop the resizer with EST-0104
+(inconsistent parasitics state) unless parasitics are estimated from placement once before
+the global-route estimate, and the incremental global route leaves them unrouted unless it is
+started before they are made.
 
 Known weaknesses of the tests. Other mutant draws leave survivors that no documented
 input reaches (run on commit 0d3c01f, the frozen RTL): with `--seed 2`, four, all within
