@@ -44,9 +44,22 @@ Stages
        373 ps of slew there, which no repair touches
    * - detailed route
      - 14
-     - running at this record's commit
-     -
+     - 1 h 40 min 48 s
+     - 0 violations after five iterations (48,541, 6,992, 5,396, 113, 0); 1,101,596 um,
+       1,697,956 vias; 47.8 GB at its peak, with swap
+   * - threshold-voltage pass (routed parasitics, both corners)
+     - 14
+     - about 12 min
+     - before the pass setup -43.43 ps, TNS -0.20 ns; one round of 74 swaps on the 15 paths below
+       5 ps took it to -4.14 ps, TNS -0.008 ns; the next round found no cell on those paths with a
+       faster flavour left. Hold -115.60 ps with both corners loaded, which includes the
+       misread of the checks at clk_cfg registers. Slew up to 433 ps at ``_162015_/C`` (limit
+       320)
 
+Fill, the final report and the GDS were running at this record's commit, and no sign-off run
+has been made on run 015. The routed setup (-43.4 ps before the pass) is 16 ps worse than the
+global-route estimate after the repair (-27.3 ps); on run 013 the routed figure was 18 ps better
+than the global-route one (-255.0 against -273.5 ps).
 The clock net into ``clkbuf_split_55``
 --------------------------------------
 

@@ -94,10 +94,14 @@ What is open, with the cause found so far (details in `runs/013-make-signoff-one
   30% of its first iteration (the router on the whole design: 10,337 at that point) and was
   stopped. Run 012's had reported 1,966,525 with the guides of every net, so the guides were
   not the cause, and the cause is not found. The ECO stays out of `make final`.
-- Run 015, run 013's placement through the tree and global routing with the repair at global
-  route (then a hook, without the clock corrections; commit 9873ddd), reached setup -27.3 ps
-  (TNS -0.32 ns) on global-route parasitics, against -278.9 ps before the repair; its detailed
-  route had not finished at this commit (`runs/015-repair-at-global-route.rst`). A clock net
+- Run 015, run 013's placement through the tree, global routing with the repair at global route
+  (then a hook, without the clock corrections; commit 9873ddd), detailed routing and the
+  threshold-voltage pass (`runs/015-repair-at-global-route.rst`): setup -278.9 ps on
+  global-route parasitics before the repair and -27.3 ps after it; detailed route with 0
+  violations after five iterations (1 h 41 min at fourteen threads); -43.4 ps (TNS -0.20 ns) on
+  the routed parasitics, and -4.14 ps (TNS -0.008 ns) after 74 threshold-voltage swaps, where
+  the pass found no faster flavour left on the remaining paths. Its fill, final report and GDS
+  were running at this commit, and it has no sign-off run yet. A clock net
   into a buffer copied by the tree step's leaf split shows 373 ps of slew there
   (`clkbuf_split_55`), which no repair touches: each copy hangs on its leaf buffer's input net,
   whose load the split doubles (19 BUFx24 inputs on the active set's upper net). Splitting the
