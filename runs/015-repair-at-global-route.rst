@@ -56,8 +56,16 @@ Stages
        misread of the checks at clk_cfg registers. Slew up to 433 ps at ``_162015_/C`` (limit
        320)
 
-Fill, the final report and the GDS were running at this record's commit, and no sign-off run
-has been made on run 015. The routed setup (-43.4 ps before the pass) is 16 ps worse than the
+Fill, the final report and the GDS ran next (``6_final.gds`` written); no sign-off run has been
+made on run 015, and ``make project-checks`` has not been run on it. Two of its scripts were run
+on the final database:
+
+- ``scripts/clock_report.tcl`` at SS: registers on ``clk_core`` from 382.2 to 571.7 ps, mean
+  429.1, skew 189.5 ps (run 013: 137.1); memories 61.6 ps before the register mean; the 84
+  ``clk_cfg`` registers within 7.4 ps. The latest registers are not yet traced; the active set's
+  branch under the overloaded net above (below) is the first suspect;
+- ``scripts/slvt_share.tcl``: SLVT 12.2% of 158,534 standard cells (run 013: 11.9% of 157,341).
+ The routed setup (-43.4 ps before the pass) is 16 ps worse than the
 global-route estimate after the repair (-27.3 ps); on run 013 the routed figure was 18 ps better
 than the global-route one (-255.0 against -273.5 ps).
 The clock net into ``clkbuf_split_55``

@@ -100,8 +100,9 @@ What is open, with the cause found so far (details in `runs/013-make-signoff-one
   global-route parasitics before the repair and -27.3 ps after it; detailed route with 0
   violations after five iterations (1 h 41 min at fourteen threads); -43.4 ps (TNS -0.20 ns) on
   the routed parasitics, and -4.14 ps (TNS -0.008 ns) after 74 threshold-voltage swaps, where
-  the pass found no faster flavour left on the remaining paths. Its fill, final report and GDS
-  were running at this commit, and it has no sign-off run yet. A clock net
+  the pass found no faster flavour left on the remaining paths. Its GDS is written; it has no
+  sign-off run yet. Its register clock skew at SS is 189.5 ps (run 013: 137.1), the latest
+  registers at 571.7 ps against a mean of 429.1, not yet traced (`scripts/clock_report.tcl`). A clock net
   into a buffer copied by the tree step's leaf split shows 373 ps of slew there
   (`clkbuf_split_55`), which no repair touches: each copy hangs on its leaf buffer's input net,
   whose load the split doubles (19 BUFx24 inputs on the active set's upper net). Splitting the
