@@ -55,8 +55,8 @@ its checks, the power grid (static IR drop under 2% on both rails), scan swap, s
 shift on the final netlist, routing with no overflow and no router violation, the GDS, the
 project's own checks on it (`make project-checks`), and `make signoff`
 from a clean checkout in one piece (run 013). A clean clone with an empty HOME passed
-`.ci/run` at commit 1b8d85c in 26 min 37 s, beside run 015's global route (at d743306 in
-36 min 41 s, beside run 013's detailed route; the aim is 20 minutes).
+`.ci/run` at commit bfc717a in 25 min 29 s, beside run 015's fill and final report (at 1b8d85c
+in 26 min 37 s, beside its global route; the aim is 20 minutes).
 
 What is open, with the cause found so far (details in `runs/013-make-signoff-one-piece.rst`,
 `runs/014-eco-on-run-013.rst` and `runs/012-grid-clock-and-hold-rework.rst`):
