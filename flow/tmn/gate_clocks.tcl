@@ -248,6 +248,23 @@ proc tmn_memory_buffer_place {inst iterms} {
   return [list $bx $y]
 }
 
+# A clock buffer of master, named name, centred at (x, y) and placed, driving a new clock net
+# net_name; its input joins the net input unless that is empty. Returns the buffer and its net.
+proc tmn_clock_buffer {master name net_name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    set direction [[$iterm getMTerm] getIoType]
+    if {$direction eq "INPUT" && $input ne ""} { $iterm connect $input }
+    if {$direction eq "OUTPUT"} { $iterm connect $net }
+  }
+  return [list $buffer $net]
+}
+
 proc tmn_hang_memories {bank_clocks target mean} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -268,14 +285,7 @@ proc tmn_hang_memories {bank_clocks target mean} {
   dict for {name iterms} $memories {
     set inst [[lindex $iterms 0] getInst]
     lassign [tmn_memory_buffer_place $inst $iterms] bx by
-    set buffer [odb::dbInst_create $block $master "clkbuf_bank_$index"]
-    $buffer setLocation [expr {$bx - [$master getWidth] / 2}] [expr {$by - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_bank_$index"]
-    $net setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} { $iterm connect $net }
-    }
+    lassign [tmn_clock_buffer $master clkbuf_bank_$index clknet_bank_$index $bx $by ""] buffer net
     foreach iterm $iterms { $iterm connect $net }
     dict set buffers $name [list $buffer $bx $by]
     incr index
@@ -453,6 +463,13 @@ proc tmn_leaf_sinks {net} {
   return [list $driver $sinks]
 }
 
+# The rounded mean place of sinks given as {iterm x y}
+proc tmn_centroid {sinks} {
+  set count [expr {double([llength $sinks])}]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / $count)}] \
+    [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / $count)}]]
+}
+
 # Extent in x plus extent in y of the sinks, in database units
 proc tmn_leaf_span {sinks} {
   if {![llength $sinks]} { return 0 }
@@ -482,25 +499,17 @@ proc tmn_split_leaf {net name} {
   }
   if {$input eq "" || $input eq "NULL"} { return "" }
   set master [$driver getMaster]
-  set copy [odb::dbInst_create $block $master "clkbuf_$name"]
-  set far [odb::dbNet_create $block "clknet_leaf_$name"]
-  $far setSigType CLOCK
-  foreach iterm [$copy getITerms] {
-    set direction [[$iterm getMTerm] getIoType]
-    if {$direction eq "INPUT"} { $iterm connect $input }
-    if {$direction eq "OUTPUT"} { $iterm connect $far }
-  }
-  foreach sink [lrange $sinks $half end] {
+  set near [lrange $sinks 0 [expr {$half - 1}]]
+  set away [lrange $sinks $half end]
+  lassign [tmn_clock_buffer $master clkbuf_$name clknet_leaf_$name {*}[tmn_centroid $away] $input] copy far
+  foreach sink $away {
     set iterm [lindex $sink 0]
     $iterm disconnect
     $iterm connect $far
   }
-  foreach {buffer part} [list $driver [lrange $sinks 0 [expr {$half - 1}]] $copy [lrange $sinks $half end]] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / double([llength $part]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / double([llength $part]))}]
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-  }
+  lassign [tmn_centroid $near] x y
+  $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $driver setPlacementStatus PLACED
   utl::info FLW 970 [format "Clock: %s (%d sinks over %.0f um) split, half onto %s." \
     [$net getName] [llength $sinks] [expr {($dx + $dy) / double($dbu)}] [$far getName]]
   return $copy
@@ -575,21 +584,11 @@ proc tmn_port_register_buffers {mean tolerance tag} {
   set index 0
   dict for {name members} $groups {
     set iterms [lmap member $members { lindex $member 0 }]
-    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]] / double([llength $iterms]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]] / double([llength $iterms]))}]
+    lassign [tmn_centroid [lmap iterm $iterms { lreplace [$iterm getAvgXY] 0 0 $iterm }]] x y
     set best [tmn_nearest $candidates $x $y [expr {$mean - $::env(TMN_BANK_BUFFER_PS)}] 0.2 $skip 0.3]
     if {$best eq ""} continue
-    set buffer [odb::dbInst_create $block $master "clkbuf_port_${tag}_$index"]
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_port_${tag}_$index"]
-    $net setSigType CLOCK
+    lassign [tmn_clock_buffer $master clkbuf_port_${tag}_$index clknet_port_${tag}_$index $x $y [lindex $best 0]] buffer net
     dict set touched $name [$block findNet $name]
-    foreach iterm [$buffer getITerms] {
-      set direction [[$iterm getMTerm] getIoType]
-      if {$direction eq "INPUT"} { $iterm connect [lindex $best 0] }
-      if {$direction eq "OUTPUT"} { $iterm connect $net }
-    }
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $net
