@@ -79,3 +79,7 @@ BUFx24. The split doubles the load of the net above each leaf it splits, and not
 buffers that net in turn. Not yet mended: a split of the upper nets whose load the leaf split
 has raised, by the same procedure one level up, would be the next step.
 
+Excerpts: ``015-excerpts/routing.txt`` (congestion summary, the repair's and the pass's own
+summaries, the router's violations by iteration), taken from the stage logs. The flow's routed
+picture is ``doc/images/routed.png`` and its IR map ``doc/images/ir_drop_flow_015.png``
+(``make pictures RUN=015``); sign-off's own IR check has not been run on run 015.

@@ -10,8 +10,10 @@ in place of the withdrawn 256x128 shape, with no added latency.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run 013 (the flow's own final image, `make pictures`;
-memories along the south and north edges, lane 0 west, lane 1 east).
+The picture is the routed layout of run 015 (the flow's own final image, `make pictures
+RUN=015`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
+figures are excerpted in `runs/015-excerpts/routing.txt`. The table's signed-off figures are
+still run 013's.
 
 **Status: not signed off.** The RTL is frozen at commit f9fdff7. Run 013 is `make signoff` in
 one piece on a clean clone of commit a2d804e: synthesis to GDS, `make project-checks` and the
