@@ -15,8 +15,11 @@
 #
 # The stage is not part of make final: its detailed route has not yet worked. In run 014, with
 # guides for the changed nets alone (95,047), it reported 1,998,689 violations at 30% of its first
-# iteration, as run 012's had with the guides of every net, and was stopped; the cause is not
-# found. The router on the whole design reported 10,337 at the same point (run 013).
+# iteration, as run 012's had with the guides of every net, and was stopped. The router on the
+# whole design reported 10,337 at the same point (run 013). In both, the extraction had run on
+# the database being repaired and routed, which rewrites its wires (flow/tmn/routed.tcl); that
+# is a suspect, not a proven cause. The extraction now runs in a session of its own, and the
+# ECO has not been routed since.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TMN_FLOW)/hold_scope.tcl
 source $::env(TMN_FLOW)/gate_clocks.tcl
@@ -33,9 +36,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
 if {!$tmn_from_repaired} {
-  tmn_routed_timing $::env(RESULTS_DIR)/5_2_route_pre_eco.spef "before repair" 1
+  tmn_routed_timing $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route_pre_eco.spef \
+    "before repair" 1
 
   # Cells as they are now: only what the repair adds or resizes may move.
   set before {}
@@ -130,7 +133,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64
 
 # Timing after the round, on newly extracted parasitics, then what setup still misses by
 # threshold-voltage swaps, which leave the wires as they are (flow/tmn/routed.tcl)
-tmn_routed_timing $::env(RESULTS_DIR)/5_2_route.spef "after repair" $tmn_from_repaired
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
+tmn_routed_timing $::env(RESULTS_DIR)/5_2_eco_routed.odb $::env(RESULTS_DIR)/5_2_route.spef "after repair" \
+  $tmn_from_repaired
 tmn_vt_setup_pass $::env(TMN_VT_MARGIN_PS)
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

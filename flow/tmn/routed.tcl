@@ -1,14 +1,35 @@
 # Procedures for the stages that work on the routed database: the threshold-voltage pass
 # (flow/tmn/vt_pass.tcl) and the ECO (flow/tmn/eco.tcl).
 
-# Parasitics from the routed wires, written to SPEF and read once for each corner, then the
+# Parasitics of the routed wires of the database odb, extracted in an OpenROAD session of its
+# own and written to spef. The extraction rewrites the wires of the database it runs on: a DEF
+# written after extraction of run 015's routed database has its wires in another form (paths
+# joined across vias, points with an extension of 0) than one written before; that form went
+# into run 015's final database, and sign-off's LVS found 100 of its shapes missing from the GDS
+# made from it. So a database that is to be written is never extracted.
+proc tmn_extract_spef {odb spef} {
+  set script $spef.tcl
+  set file [open $script w]
+  puts $file "read_db {$odb}"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+  puts $file "write_spef {$spef}"
+  close $file
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+    >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "no parasitics were written to $spef"
+  }
+}
+
+# Parasitics of odb's routed wires (tmn_extract_spef), read once for each corner, then the
 # slack they give. With read_constraints, the functional SDC and its path exceptions are read
 # again, so that the port budgets refer to a register at the mean clock arrival of the routed
 # tree; read over the stage SDC, its delays replace the old ones (unset_input_delay first
 # crashed OpenSTA in its reference-pin input delays, ORD-2018, on run 011's tree database).
-proc tmn_routed_timing {spef when read_constraints} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc tmn_routed_timing {odb spef when read_constraints} {
+  file delete $spef
+  tmn_extract_spef $odb $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }

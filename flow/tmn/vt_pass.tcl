@@ -15,7 +15,7 @@ source $::env(TMN_FLOW)/routed.tcl
 load_design 5_2_route_pre_vt.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-tmn_routed_timing $::env(RESULTS_DIR)/5_2_route_pre_vt.spef "before the pass" 1
+tmn_routed_timing $::env(RESULTS_DIR)/5_2_route_pre_vt.odb $::env(RESULTS_DIR)/5_2_route_pre_vt.spef \
+  "before the pass" 1
 tmn_vt_setup_pass $::env(TMN_VT_MARGIN_PS)
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_vt.odb
