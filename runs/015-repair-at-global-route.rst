@@ -56,18 +56,66 @@ Stages
        misread of the checks at clk_cfg registers. Slew up to 433 ps at ``_162015_/C`` (limit
        320)
 
-Fill, the final report and the GDS ran next (``6_final.gds`` written); no sign-off run has been
-made on run 015, and ``make project-checks`` has not been run on it. Two of its scripts were run
-on the final database:
+Fill, the final report and the GDS ran next (``6_final.gds`` written). ``make project-checks``
+passes on it: 8 chains shift, four-state, SLVT 12.2% of 158,534 cells, utilization, clock
+report, memory plan, withdrawn shape. The clock report at SS: registers on ``clk_core`` from
+382.2 to 571.7 ps, mean 429.1, skew 189.5 ps (run 013: 137.1); memories 61.6 ps before the
+register mean; the 84 ``clk_cfg`` registers within 7.4 ps. At FF: skew 174.5 ps, memories
+44.2 ps early.
+The routed setup (-43.4 ps before the pass) is 16 ps worse than the global-route estimate after
+the repair (-27.3 ps); on run 013 the routed figure was 18 ps better than the global-route one
+(-255.0 against -273.5 ps).
 
-- ``scripts/clock_report.tcl`` at SS: registers on ``clk_core`` from 382.2 to 571.7 ps, mean
-  429.1, skew 189.5 ps (run 013: 137.1); memories 61.6 ps before the register mean; the 84
-  ``clk_cfg`` registers within 7.4 ps. The latest registers are not yet traced; the active set's
-  branch under the overloaded net above (below) is the first suspect;
-- ``scripts/slvt_share.tcl``: SLVT 12.2% of 158,534 standard cells (run 013: 11.9% of 157,341).
- The routed setup (-43.4 ps before the pass) is 16 ps worse than the
-global-route estimate after the repair (-27.3 ps); on run 013 the routed figure was 18 ps better
-than the global-route one (-255.0 against -273.5 ps).
+Sign-off
+--------
+
+``signoff run signoff/tmn.toml --record -j 10`` on run 015's GDS, from a checkout of ebd08a5, in
+1 h 57 min beside other jobs (the routing check ended last, 1 h 51 min after the start, while
+the ECO of run 017 routed). Verdict SIGNOFF FAIL: 22 checks pass; routing, drc and lvs fail; slack, clocks and
+electrical are open on their pending rows of run 013. ``runs/signoff.csv`` holds its figures
+(``--record``). The rows of ``signoff/pending`` were then renewed with this run's figures.
+
+- slack: setup at SS -4.1 ps (2 of 45,211 endpoints, ``u_lane0.u_hist.update_key[0]`` to a
+  histogram bank's ``wmask_in``). Hold at FF -115.6 ps (802 endpoints), TT -101.9 (249), SS
+  -80.8 (147); in the shift mode the same worst path, 851 endpoints at FF. The worst is
+  ``u_regs.staged_coef[1418]`` to ``u_regs.win_cfg[1535]``: the capture clock passes
+  ``clkbuf_split_46``, a copy from the tree step's leaf split, whose stage takes 169.7 ps at FF
+  (the launch side's leaf stage: 33.1 ps), because its input net
+  ``clknet_3_3__leaf_u_regs.active_clk`` drives 20 BUFx24 inputs, 120.9 fF, from one BUFx24
+  (below). The hold step ahead of global routing works on placement parasitics, which do not
+  show that delay.
+- electrical: slew over 320 ps at 38 pins at SS (20 at TT, 18 at FF; run 013: 1,180 at SS),
+  worst 433 ps at ``_162015_/C`` (SS) and 401 ps at ``clkbuf_split_55/A`` (FF).
+- clocks: ``u_lane0.u_hist.update_valid`` 59.1 ps after the register mean at SS (3 of 307 port
+  registers over 47 ps; 54.8 ps at TT, 51.9 at FF). Clock slew at TT up to 82.6 ps at 21 pins
+  (worst ``u_lane0.u_hist.bank_active[2]`` on ``clknet_leaf_99_clk_regs``).
+- routing: on a layout that the router left with 0 violations, 45,240 minimum-area violations
+  on M2, 13,836 corner-spacing violations on M3, 3,419 on M4, 1,665 on M2 and a few dozen others.
+- drc: 40,550 V1 enclosures by M2 under 5 nm, 4,130 M3 and 598 M2 corner-to-corner spacings
+  under 20 nm, and others, in rules that stock blocks do not break.
+- lvs: 100 wires, vias or pins of the database missing from the GDS, the first on M2 at
+  (242.256, 41.085) um.
+- pass: ir (1.30% on VDD, 1.19% on VSS), power (234.35 mW), grid, gatesim, equiv, mutants,
+  coverage and the others.
+
+The routing, drc and lvs failures come from the threshold-voltage pass, which extracted
+parasitics in the session that then wrote the database. The extraction rewrites the wires of
+the database it runs on: a DEF written from run 015's router output after
+``extract_parasitics`` alone shows ``scan_en_net_0_185`` as paths joined across vias with
+points of extension 0 (``( 242685 * 0 )``), where one written before it has the router's
+separate segments; run 015's final database has the former, and the GDS has that wire ending
+3 nm short of where sign-off reads the database's shape (at 242.256 um). So since f130455 the
+routed parasitics are extracted in an OpenROAD session of their own from a written database
+(``tmn_extract_spef`` in ``flow/tmn/routed.tcl``). Run 015's router output through the mended
+pass gave the same result (74 swaps, -43.43 to -4.14 ps) and a database of the router's size
+(247.7 MB against 337.1 MB), then a new GDS; sign-off has not been run on that GDS, so the
+three failures are not yet shown gone. The same rewrite is the first suspect for the ECO's
+failed routes of runs 012 and 014, which extracted in the session that then routed; run 017
+tests it.
+
+Excerpts: ``015-excerpts/paths.txt`` (the worst path of each mode and corner, made by
+``scripts/path_excerpts.py`` from the sign-off reports).
+
 The clock net into ``clkbuf_split_55``
 --------------------------------------
 
