@@ -58,7 +58,7 @@ Stages
 
 Fill, the final report and the GDS ran next (``6_final.gds`` written). ``make project-checks``
 passes on it: 8 chains shift, four-state, SLVT 12.2% of 158,534 cells, utilization, clock
-report, memory plan, withdrawn shape. The clock report at SS: registers on ``clk_core`` from
+report, memory plan, withdrawn shape; utilization 57.0% (36,266 um2). The clock report at SS: registers on ``clk_core`` from
 382.2 to 571.7 ps, mean 429.1, skew 189.5 ps (run 013: 137.1); memories 61.6 ps before the
 register mean; the 84 ``clk_cfg`` registers within 7.4 ps. At FF: skew 174.5 ps, memories
 44.2 ps early.

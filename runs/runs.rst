@@ -160,11 +160,11 @@ are beside this table.
      - ``014-eco-on-run-013.rst``
    * - 015
      - f9fdff7 (frozen)
-     - run 013's placement through the tree, global route with the repair on its parasitics, detailed route and the threshold-voltage pass (commit 9873ddd); no sign-off run
-     - -31.4 after the tree; -278.9 at global route, -27.3 after its repair; -43.4 routed; -4.14 after the threshold-voltage pass
-     - -84 after the tree; -33,946 at global route, -323 after its repair; -203 routed; -8 after the pass
-     - 6,295 hold buffers ahead of global routing; -115.6 with both corners loaded (not signed off)
+     - run 013's placement through the tree, global route with the repair on its parasitics, detailed route and the threshold-voltage pass (commit 9873ddd); a whole sign-off run with ``--record`` (SIGNOFF FAIL)
+     - -31.4 after the tree; -278.9 at global route, -27.3 after its repair; -43.4 routed; **-4.1** signed off (SS), after the threshold-voltage pass
+     - -84 after the tree; -33,946 at global route, -323 after its repair; -203 routed; -8 signed off
+     - 6,295 hold buffers ahead of global routing; **-115.6** signed off (FF), behind an overloaded clock net
      - none; 0 router violations
-     - 0 router violations after five iterations
-     -
+     - 0 router violations after five iterations; sign-off routing, drc and lvs fail on wires rewritten by the pass's extraction (mended in f130455)
+     - 36,266 routed (57.0%; cell area 22,524 by sign-off)
      - ``015-repair-at-global-route.rst``
