@@ -13,13 +13,13 @@
 # scan_en is released from its case analysis for the slew repair, and the hold repair runs as
 # ahead of global routing (flow/tmn/hold_scope.tcl).
 #
-# The stage is not part of make final: its detailed route has not yet worked. In run 014, with
+# The stage is not part of make final: its detailed route has not yet converged. In run 014, with
 # guides for the changed nets alone (95,047), it reported 1,998,689 violations at 30% of its first
-# iteration, as run 012's had with the guides of every net, and was stopped. The router on the
-# whole design reported 10,337 at the same point (run 013). In both, the extraction had run on
-# the database being repaired and routed, which rewrites its wires (flow/tmn/routed.tcl); that
-# is a suspect, not a proven cause. The extraction now runs in a session of its own, and the
-# ECO has not been routed since.
+# iteration, as run 012's had with the guides of every net, and was stopped. In both, the
+# extraction had run on the database being repaired and routed, which rewrites its wires
+# (flow/tmn/routed.tcl). With the extraction in a session of its own (run 017, on run 015's
+# routed database) the first iteration ended with 11,404 violations, but the count then fell
+# slowly, to 737 after the tenth (583 shorts on M2), and the route was stopped.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TMN_FLOW)/hold_scope.tcl
 source $::env(TMN_FLOW)/gate_clocks.tcl
