@@ -44,7 +44,7 @@ route: cts
 	$(TMN_ORFS) $(TMN_RESULTS)/5_2_route.odb
 
 # Routing, the threshold-voltage pass, then fill, the final report and the GDS. The timing ECO
-# below is not part of it: its detailed route has not yet worked (see eco).
+# below is not part of it: its detailed route has not yet converged (see eco).
 final: vt
 	$(TMN_ORFS) route
 	$(TMN_ORFS) finish
@@ -76,8 +76,9 @@ vt: route
 	$(call TMN_DB_STAGE,5_2_route,vt,flow/tmn/vt_pass.tcl,flow/tmn/routed.tcl)
 
 # Timing ECO (flow/tmn/eco.tcl), to run by hand between 'route' and 'final'. Its detailed route
-# has not yet worked: in run 012, with the guides of every net, and in run 014, with those of the
-# changed nets alone, it reported about two million violations early in its first iteration. It
+# has not yet converged: in runs 012 and 014, which extracted parasitics in the session that then
+# routed, it reported about two million violations early in its first iteration; in run 017, with
+# the extraction in a session of its own, 11,404 after the first and 737 after the tenth. It
 # shares the hold repair of the hold step (flow/tmn/hold_scope.tcl), the clock procedures of the
 # tree step (flow/tmn/gate_clocks.tcl) and those of the threshold-voltage pass
 # (flow/tmn/routed.tcl).

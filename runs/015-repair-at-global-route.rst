@@ -108,10 +108,17 @@ separate segments; run 015's final database has the former, and the GDS has that
 routed parasitics are extracted in an OpenROAD session of their own from a written database
 (``tmn_extract_spef`` in ``flow/tmn/routed.tcl``). Run 015's router output through the mended
 pass gave the same result (74 swaps, -43.43 to -4.14 ps) and a database of the router's size
-(247.7 MB against 337.1 MB), then a new GDS; sign-off has not been run on that GDS, so the
-three failures are not yet shown gone. The same rewrite is the first suspect for the ECO's
-failed routes of runs 012 and 014, which extracted in the session that then routed; run 017
-tests it.
+(247.7 MB against 337.1 MB), then fill, the final report and a new GDS. On that GDS,
+``signoff run signoff/tmn.toml --only routing,drc,lvs -j 8`` (from a checkout of 41fcf9d) passed
+every item of the three checks; each failed only on its pending row, under which nothing failed
+any more, and the rows were removed. The DRC deck ran on 135 of the die's 672 windows; 150,679 markers
+lay in 15 rules that stock blocks break too, which it does not judge. Timing, power and IR drop
+are those of the whole run above: the mended pass made the same swaps on the same wires.
+
+The same rewrite was the first suspect for the ECO's failed routes of runs 012 and 014, which
+extracted in the session that then routed. Run 017, the ECO with the mended extraction, bears it
+out: its route ended the first iteration with 11,404 violations instead of about two million
+(``runs/017-eco-on-run-015.rst``).
 
 Excerpts: ``015-excerpts/paths.txt`` (the worst path of each mode and corner, made by
 ``scripts/path_excerpts.py`` from the sign-off reports).

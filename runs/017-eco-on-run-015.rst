@@ -60,8 +60,8 @@ net (``runs/015-repair-at-global-route.rst``).
 
 The route did not converge: after the fourth iteration the count fell by only 2 to 6% an
 iteration, the M2 shorts staying at about 583. It was stopped after the tenth iteration, at
-737, so that the session's time went to a sign-off check of the mended threshold-voltage pass
-and to the tree step's split (below); its repaired database (``5_2_eco_repaired.odb``) is kept
+737, to free the machine for a sign-off check of the mended threshold-voltage pass on run 015
+(recorded there) and for a trial of the tree step's new split (run 018); its repaired database (``5_2_eco_repaired.odb``) is kept
 for a restart from the global route (``TMN_ECO_START=repaired``). The cause of the steady shorts
 is not found; the first suspect is the kept wires over the pins of the cells that the ECO added
 or moved. The kept nets lose their guides, so the router may not move them, and a short between

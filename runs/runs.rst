@@ -168,3 +168,23 @@ are beside this table.
      - 0 router violations after five iterations; sign-off routing, drc and lvs fail on wires rewritten by the pass's extraction (mended in f130455)
      - 36,266 routed (57.0%; cell area 22,524 by sign-off)
      - ``015-repair-at-global-route.rst``
+   * - 017
+     - f9fdff7 (frozen)
+     - the timing ECO (extraction in an OpenROAD session of its own, f130455) on run 015's routed database after the mended threshold-voltage pass: repair done, detailed route stopped after ten iterations
+     - -4.14 on the routed parasitics; met after the ECO's repair (not routed)
+     - -8 on the routed parasitics
+     - -115.6 on the routed parasitics with both corners loaded; met in the repair's scope with 4,938 buffers (not routed)
+     - none (47,785 um for the 8,727 nets routed again)
+     - 11,404 router violations after the first iteration, 737 after the tenth; stopped
+     -
+     - ``017-eco-on-run-015.rst``
+   * - 018
+     - f9fdff7 (frozen)
+     - run 015's placement through the tree step with a leaf split whose copies hang on other nets of their branch; not kept
+     - -32.3 after the tree
+     - -139 after the tree
+     -
+     -
+     -
+     -
+     - ``018-leaf-split-trial.rst``

@@ -12,18 +12,25 @@ in place of the withdrawn 256x128 shape, with no added latency.
 
 The picture is the routed layout of run 015 (the flow's own final image, `make pictures
 RUN=015`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
-figures are excerpted in `runs/015-excerpts/routing.txt`. The table's signed-off figures are
-still run 013's.
+figures are excerpted in `runs/015-excerpts/routing.txt`.
 
 **Status: not signed off.** The RTL is frozen at commit f9fdff7. Run 013 is `make signoff` in
 one piece on a clean clone of commit a2d804e: synthesis to GDS, `make project-checks` and the
 whole `signoff run signoff/tmn.toml --record` (both modes, flat), in 5 h 38 min at eleven
-threads (record in `runs/013-make-signoff-one-piece.rst`). Its verdict is SIGNOFF OPEN: 25 checks pass, and all that fails is on the pending list. IR drop, routing, DRC
-and LVS pass. Its open items are slack, electrical and clocks (clock slew and port skew), each in `signoff/pending`
-with its figure and cause. Since run 013 the flow repairs slew and setup on global-route
-parasitics, corrects port-register skew and clock slew there, and ends routing with a
-threshold-voltage pass (commits 1b8d85c to 65f1ce7); no sign-off run has yet been made with it
-(see below).
+threads (record in `runs/013-make-signoff-one-piece.rst`), verdict SIGNOFF OPEN: IR drop,
+routing, DRC and LVS pass; slack, electrical and clocks were open. Since then the flow repairs
+slew and setup on global-route parasitics and ends routing with threshold-voltage swaps. Run
+015 took run 013's placement through that flow, and a whole sign-off run with `--record` on its
+GDS (record in `runs/015-repair-at-global-route.rst`) gave SIGNOFF FAIL: setup is down to
+-4.1 ps (2 endpoints; run 013: -255.0 ps), but hold misses by 115.6 ps at FF behind an
+overloaded clock net, and routing, DRC and LVS fail on wires that the threshold-voltage pass
+rewrote by extracting parasitics in the OpenROAD session that wrote the database. That fault is
+mended (commit f130455: extraction in an OpenROAD session of its own): on the GDS of run 015's router output
+through the mended pass, sign-off's routing, drc and lvs checks pass. The timing ECO on the
+routed database, whose route had failed in runs 012 and 014 from the same extraction fault, now
+routes (run 017: 11,404 violations after the first iteration, against about two million), and
+its repair meets hold on the routed parasitics, but its route stalled at 737 violations and was
+stopped (`runs/017-eco-on-run-015.rst`); it stays out of `make final`.
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
@@ -35,82 +42,69 @@ Figures below name the run and commit that produced them (runs are recorded in `
 | no 256x128 memory | none in netlist or GDS | none in the synthesized and final netlists and the GDS | `scripts/check_withdrawn.py`, run 013 |
 | core clock, setup at SS with OCV, placed | WNS at least -47 ps (5% of 943 ps) | -26.0 ps, TNS -0.03 ns, after placement repair with ideal clocks | run 013 |
 | core clock, setup at SS after the tree | 943 ps | -30.5 ps, TNS -0.07 ns, placement parasitics | run 013 |
-| core clock, setup at SS, signed off | 943 ps | open: -255.0 ps, 433 endpoints, TNS -15.9 ns, on the register read decode; on run 014 the ECO's repair reached -11.75 ps on the routed parasitics, but its route failed | sign-off `slack`, run 013 |
-| hold | 8 ps uncertainty | open: -59.0 ps at FF (603 endpoints), -43.9 at TT, -25.2 at SS, on the copy from the staged set into the active set; on run 014 the ECO's repair met it within its scope, but its route failed | sign-off `slack`, run 013 |
+| core clock, setup at SS, signed off | 943 ps | open: -4.1 ps, 2 of 45,211 endpoints, TNS -8 ps (run 013: -255.0 ps, 433 endpoints, on the register read decode, which the repair at global route now mends) | sign-off `slack`, run 015 |
+| hold | 8 ps uncertainty | open: -115.6 ps at FF (802 endpoints), -101.9 at TT, -80.8 at SS, on the copy from the staged set into the active set, whose capture clock passes a leaf-split copy with a 170 ps stage at FF (run 013: -59.0 ps at FF) | sign-off `slack`, run 015 |
 | configuration clock | 1,887 ps | 1,886 ps, generated from the core clock | `constraints/tmn_func.sdc` |
 | outline at 52%, 3.5:1 (locked) | from the frozen RTL's synthesized area | 33,092 um2 (19,609 um2 standard cells, 13,483 um2 memories): core 475.200 x 133.92 um (3.55:1), die 479.52 x 138.24 um | run 011, `make core-size` |
-| utilization | 52% at the start | 56.7% after routing (the halves differ by 4.4 points) | `scripts/utilization.tcl`, run 013 |
-| SLVT share | at most 35% of cells | 11.9% of 157,341 cells after routing | `scripts/slvt_share.tcl`, run 013 |
-| routing | no overflow, no violation | global route: no overflow, 1,361,568 um; detailed route: 0 violations after eight iterations, 1,103,245 um | run 013 |
-| static IR drop | 2% per rail | 1.30% on VDD and 1.32% on VSS at the worst pin (run 011: 4.18% and 3.17%) | sign-off `ir`, run 013 |
-| power | | 233.7 mW at TT on the bench workload, with the memories' stated power | sign-off `power`, run 013 |
+| utilization | 52% at the start | 57.0% after routing (the halves differ by 4.8 points; run 013: 56.7%) | `scripts/utilization.tcl`, run 015 |
+| SLVT share | at most 35% of cells | 12.2% of 158,534 cells after routing (run 013: 11.9%) | `scripts/slvt_share.tcl`, run 015 |
+| routing | no overflow, no violation | run 013: no overflow, 0 router violations, sign-off `routing` passes. Run 015: no overflow (1,363,508 um), 0 router violations after five iterations (1,101,596 um), but sign-off `routing` fails (45,240 minimum-area violations on M2 and others) on the wires rewritten by its threshold-voltage pass's extraction; through the mended pass (f130455) it passes | router logs and sign-off `routing`, runs 013 and 015 |
+| static IR drop | 2% per rail | 1.30% on VDD and 1.19% on VSS at the worst pin (run 013: 1.30% and 1.32%; run 011: 4.18% and 3.17%) | sign-off `ir`, run 015 |
+| power | | 234.35 mW at TT on the bench workload, with the memories' stated power (run 013: 233.7) | sign-off `power`, run 015 |
 | cells | about 50,000 planned, 1.5 times that at most by sign-off's count | 153,979 synthesized; sign-off `size` passes | run 013 (the same as run 011) |
-| scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 013 final netlist |
-| no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 013 final netlist |
-| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: 57 clock pins of the active set at up to 105 ps of slew at TT; `u_regs.reset_q` 73 ps after the register mean at SS (18 of 307 port registers over 47 ps); insertion 430 ps mean at SS (277 at FF), register skew 137 ps at SS; memories 60 ps before the register mean at SS, 43 at FF | sign-off `clocks`, `scripts/clock_report.tcl`, run 013 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass | sign-off `coverage`, `mutants`, run 013 |
-| DRC, LVS | clean | both pass: LVS traces the metal and vias to the cells' pins (the kit has no LVS deck); the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and 150,146 markers in 14 rules that stock blocks break too are not judged | sign-off `drc`, `lvs`, run 013 |
+| scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 013 and run 015 final netlists |
+| no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 013 and run 015 final netlists |
+| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: `u_lane0.u_hist.update_valid` 59.1 ps after the register mean at SS (3 of 307 port registers over 47 ps); clock slew up to 82.6 ps at TT at 21 pins (run 013: 105 ps at 57 pins, 18 port registers over); insertion 429 ps mean at SS (275 at FF), register skew 189.5 ps at SS (run 013: 137.1); memories 62 ps before the register mean at SS, 44 at FF | sign-off `clocks`, `scripts/clock_report.tcl`, run 015 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass | sign-off `coverage`, `mutants`, runs 013 and 015 |
+| DRC, LVS | clean | run 013: both pass (LVS traces the metal and vias to the cells' pins, the kit having no LVS deck; the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and 150,146 markers in 14 rules that stock blocks break too are not judged). Run 015: both fail, 100 database shapes missing from the GDS and 40,550 V1 enclosures by M2 under 5 nm among others, on the rewritten wires; run 015 through the mended pass (f130455): both pass | sign-off `drc`, `lvs`, runs 013 and 015 |
 
 What is closed: the function (specification, model, RTL, bench passing all ten runs
 with coverage and mutants), the RTL freeze and the locked outline, the floorplan with
-its checks, the power grid (static IR drop under 2% on both rails), scan swap, stitch and
-shift on the final netlist, routing with no overflow and no router violation, the GDS, the
-project's own checks on it (`make project-checks`), and `make signoff`
-from a clean checkout in one piece (run 013). A clean clone with an empty HOME passed
-`.ci/run` at commit bfc717a in 25 min 29 s, beside run 015's fill and final report (at 1b8d85c
-in 26 min 37 s, beside its global route; the aim is 20 minutes).
+its checks, the power grid (static IR drop under 2% on both rails, runs 013 and 015), scan
+swap, stitch and shift on the final netlist, global routing with no overflow and detailed
+routing with no router violation, the GDS, sign-off's routing, DRC and LVS checks (run 013, and
+run 015 through the mended threshold-voltage pass), the project's own checks on it (`make
+project-checks`, runs 013 and 015), and `make signoff` from a clean checkout in one piece (run
+013). Run 015's own GDS failed routing, DRC and LVS: its threshold-voltage pass extracted
+parasitics in the OpenROAD session that then wrote the database, and extraction rewrites the
+wires of the database it runs on (paths joined across vias, wire ends with an extension of 0),
+which gave 45,240 minimum-area violations on M2 among others, 40,550 V1 enclosures under 5 nm
+and 100 database shapes missing from the GDS. Since f130455 the extraction runs in an OpenROAD
+session of its own on a written database; run 015's router output through the mended pass gave
+the same swaps and a GDS on which `signoff run --only routing,drc,lvs` passes every item. A clean clone with an empty HOME passed `.ci/run` at commit bfc717a in 25 min 29 s
+(CI_NOTE).
 
-What is open, with the cause found so far (details in `runs/013-make-signoff-one-piece.rst`,
-`runs/014-eco-on-run-013.rst` and `runs/012-grid-clock-and-hold-rework.rst`):
+What is open, with the cause found so far (details in `runs/015-repair-at-global-route.rst`,
+`runs/017-eco-on-run-015.rst` and `runs/013-make-signoff-one-piece.rst`; every open item is in
+`signoff/pending` with its figure; the worst paths of each mode and corner of run 015 are in
+`runs/015-excerpts/paths.txt`):
 
-- Setup, -255.0 ps at SS (433 endpoints): the register read decode from the `clk_cfg`
-  address register runs through BUFx2 stages of fanout 10 left by synthesis, with slews up to
-  646 ps after routing. Placement parasitics understate these nets (-30.5 ps after the tree);
-  global-route parasitics read them within 18 ps of the routed ones (-273.5 ps on run 013's
-  global route). The flow now repairs slew and setup on those parasitics ahead of detailed
-  routing, in a stage of its own between global and detailed routing (`flow/tmn/grt_repair.tcl`,
-  commit 65f1ce7): on run 013's global route it fixed 364 slew violations and took setup to
-  -43.6 ps (32 endpoints), with the clock corrections below. What setup still misses on the routed
-  wires goes to a threshold-voltage pass that changes no wire (`flow/tmn/vt_pass.tcl`, `make vt`,
-  part of `make final`): alone on run 013's routed database it took setup from -255.0 to
-  -140.2 ps with 1,033 swaps.
-- Hold, -59.0 ps at FF (603 endpoints): the copy from the staged set into the active set; the
-  capture side's leaf net spread 30 sinks over 84 um, and its stage took 82 ps at FF against
-  37 ps on the launch side. Shift-mode hold -59.0 ps at FF as well, and -40.2 ps at SS from the
-  AXI input `s_axil_bready` into a `clk_cfg` register, which the hold repair leaves out.
-- Electrical: 1,180 pins over the slew limit at SS (run 012: 2,291, before the 20% repair
-  margin), the worst on stages like those of the read decode; repaired now on global-route
-  parasitics (above).
-- Clock slew: 57 clock pins of the active set's branch at up to 105 ps at TT, against 60, on
-  that same leaf net. The clock step now splits leaf nets wider than 60 um (commit 623279a),
-  and the global-route stage splits again leaf nets with over 55 ps of clock slew on its
-  parasitics (14 on run 013's global route).
-- Port skew: 18 of 307 port registers 47 to 73 ps after the register mean at SS, `u_regs.reset_q`
-  the worst. They lie on leaf nets in one region of the tree that came about 30 ps later after
-  routing than at the tree step, where the port registers were moved to leaves within 31 to 34
-  ps of the mean. On global-route parasitics, which show the same registers off the mean, those
-  further than 30 ps from it now get a clock buffer of their own on a tree net that gives the
-  mean (12 buffers on run 013's global route, commit 65f1ce7).
-- The timing ECO's route. In run 014, on run 013's routed database, its repair reached setup
-  -11.75 ps with hold met in its scope, but its detailed route reported 1,998,689 violations at
-  30% of its first iteration (the router on the whole design: 10,337 at that point) and was
-  stopped. Run 012's had reported 1,966,525 with the guides of every net, so the guides were
-  not the cause, and the cause is not found. The ECO stays out of `make final`.
-- Run 015, run 013's placement through the tree, global routing with the repair at global route
-  (then a hook, without the clock corrections; commit 9873ddd), detailed routing and the
-  threshold-voltage pass (`runs/015-repair-at-global-route.rst`): setup -278.9 ps on
-  global-route parasitics before the repair and -27.3 ps after it; detailed route with 0
-  violations after five iterations (1 h 41 min at fourteen threads); -43.4 ps (TNS -0.20 ns) on
-  the routed parasitics, and -4.14 ps (TNS -0.008 ns) after 74 threshold-voltage swaps, where
-  the pass found no faster flavour left on the remaining paths. Its GDS is written; it has no
-  sign-off run yet. Its register clock skew at SS is 189.5 ps (run 013: 137.1), the latest
-  registers at 571.7 ps against a mean of 429.1, not yet traced (`scripts/clock_report.tcl`). A clock net
-  into a buffer copied by the tree step's leaf split shows 373 ps of slew there
-  (`clkbuf_split_55`), which no repair touches: each copy hangs on its leaf buffer's input net,
-  whose load the split doubles (19 BUFx24 inputs on the active set's upper net). Splitting the
-  upper nets in turn is not yet done.
-- Every open item is listed with its figure in `signoff/pending`; the worst paths of
-  each mode and corner are in `runs/013-excerpts/paths.txt`.
+- Hold, -115.6 ps at FF (802 endpoints) on run 015, on the copy from the staged set into the
+  active set. The capture clock passes `clkbuf_split_46`, a copy made by the tree step's leaf
+  split, whose stage takes 170 ps at FF against 33 ps for the launch side's leaf stage: each
+  copy hung on its leaf buffer's own input net, so the active set's
+  `clknet_3_3__leaf_u_regs.active_clk` drives 20 BUFx24 inputs (120.9 fF) from one BUFx24. The
+  hold step ahead of global routing works on placement parasitics, which do not show that
+  delay. The timing ECO repairs it on the routed parasitics (run 017: met in its scope with 4,938
+  buffers), but its route has not converged (below). A leaf split that hangs each copy on the
+  least loaded nearby net of its branch was tried to the end of the tree step (run 018,
+  `runs/018-leaf-split-trial.rst`): on placement parasitics it moved load between the nets above
+  the leaves without lowering the worst slew, and was not kept. The 380 ps of slew that the
+  routed parasitics show at the copies' inputs on that net are not seen on placement parasitics
+  (about 100 ps there), so the split is judged by global-route parasitics next.
+- Setup, -4.1 ps at SS on run 015 (2 endpoints): what the threshold-voltage pass left, with no
+  faster flavour on those paths.
+- Electrical: 38 pins over the slew limit at SS on run 015 (run 013: 1,180), the worst 433 ps at
+  `_162015_/C`, and 401 ps at FF at the input of `clkbuf_split_55` on the overloaded clock net.
+- Clocks on run 015: port registers up to 59.1 ps after the register mean (3 of 307 over 47 ps),
+  and 82.6 ps of clock slew at TT at 21 pins. Run 015 had no clock correction after the tree
+  step; the global-route stage (commit 65f1ce7) and the ECO make them, neither yet routed to the
+  end.
+- The timing ECO's route (run 017): with the extraction in an OpenROAD session of its own it starts well, but
+  the count fell only 2 to 6% an iteration after the fourth, 583 shorts on M2 staying, and it was
+  stopped at 737 after the tenth. The cause is not found; the first suspect is the kept wires,
+  whose nets lose their guides, over the pins of the cells that the ECO added or moved. Its
+  repaired database is kept for a restart from the global route.
 
 Findings on the flow. With both corners loaded, OpenSTA gives the generated `clk_cfg` the slow
 corner's latency up to its gate at the fast corner as well (432 ps at a `clk_cfg` register
@@ -123,7 +117,9 @@ the global router's `addDirtyNet`, from `swapMaster`), so the pass swaps with `r
 Clock nets made by the project's scripts after a global route stop the resizer with EST-0104
 (inconsistent parasitics state) unless parasitics are estimated from placement once before
 the global-route estimate, and the incremental global route leaves them unrouted unless it is
-started before they are made.
+started before they are made. OpenROAD's parasitic extraction rewrites the wires of the database
+it runs on (run 015: a GDS out of step with its database), so the flow extracts in a session
+of its own and reads the SPEF.
 
 Known weaknesses of the tests. Other mutant draws leave survivors that no documented
 input reaches (run on commit 0d3c01f, the frozen RTL): with `--seed 2`, four, all within
@@ -147,7 +143,7 @@ clock step walks through inverters; the root tree holds none.
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `vt`, `final` | the implementation flow by stage, in `build/tmn`; `route` is global route, the repair and clock corrections on its parasitics, and detailed route; `vt` is the threshold-voltage pass on the routed wires, between `route` and the fill of `final` |
-| `make eco` | the timing ECO on the routed database, by hand between `route` and `final`; not part of `final`, since its detailed route has not yet worked (run 014: 1,998,689 violations at 30% of its first iteration). `TMN_ECO_START=repaired` restarts it from its repaired database |
+| `make eco` | the timing ECO on the routed database, by hand between `route` and `final`; not part of `final`, since its detailed route has not yet converged (run 017: 737 violations after ten iterations; the failures of runs 012 and 014 came from extracting in the OpenROAD session that then routed, mended in f130455). `TMN_ECO_START=repaired` restarts it from its repaired database |
 | `make project-checks` | the project's own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT share, utilization, clock report at both corners, memory plan, withdrawn shape |
 | `make pictures RUN=NNN` | the routed-layout picture and the run's IR map of the flow, from the flow's final images |
 | `make signoff` | rebuilds the level from a clean checkout to GDS and runs the project's own checks and the whole sign-off with `--record`. Its last run is run 013, on a clean clone of commit a2d804e at eleven threads (`make signoff NUM_CORES=11`), 5 h 38 min, verdict SIGNOFF OPEN |
