@@ -71,8 +71,10 @@ wires of the database it runs on (paths joined across vias, wire ends with an ex
 which gave 45,240 minimum-area violations on M2 among others, 40,550 V1 enclosures under 5 nm
 and 100 database shapes missing from the GDS. Since f130455 the extraction runs in an OpenROAD
 session of its own on a written database; run 015's router output through the mended pass gave
-the same swaps and a GDS on which `signoff run --only routing,drc,lvs` passes every item. A clean clone with an empty HOME passed `.ci/run` at commit bfc717a in 25 min 29 s
-(CI_NOTE).
+the same swaps and a GDS on which `signoff run --only routing,drc,lvs` passes every item.
+A clean clone with an empty HOME passed `.ci/run` at commit 41fcf9d in 38 min 4 s, beside
+sign-off's routing, DRC and LVS checks and a tree-step trial (at bfc717a in 25 min 29 s; the aim
+is 20 minutes).
 
 What is open, with the cause found so far (details in `runs/015-repair-at-global-route.rst`,
 `runs/017-eco-on-run-015.rst` and `runs/013-make-signoff-one-piece.rst`; every open item is in
