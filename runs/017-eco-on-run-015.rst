@@ -5,8 +5,8 @@ Run 017 is the timing ECO (``flow/tmn/eco.tcl`` of commit f130455, whose extract
 OpenROAD session of its own) on run 015's routed database, after that database went through
 the mended threshold-voltage pass: the router's own result (``5_2_route_pre_vt.odb`` of run
 015) through ``flow/tmn/vt_pass.tcl`` of f130455 gave the same 74 swaps and -4.14 ps as in run
-015, with the wires as the router left them. The same RTL (f9fdff7), synthesis, floorplan,
-placement and tree as runs 013 and 015.
+015, with the wires as the router left them. The same RTL (f9fdff7), synthesis, floorplan and
+placement as runs 013 and 015, and run 015's tree.
 
 It tests the cause found for the ECO's failed routes of runs 012 and 014: both had extracted
 parasitics in the session that then repaired and routed, and extraction rewrites the wires of
@@ -20,11 +20,11 @@ Stages
 
    * - stage
      - threads
-     - time
+     - time (from the stage's start)
      - result
    * - extraction (a session of its own) and routed timing, both corners
      - 12
-     - about 5 min
+     -
      - setup -4.14 ps (TNS -8 ps), hold -115.60 ps with both corners loaded, slew up to 433 ps
        at ``_162015_/C``
    * - clock corrections on the routed arrivals
@@ -35,7 +35,7 @@ Stages
        37 um) and ``clknet_leaf_99_clk_regs`` (12 over 32 um)
    * - slew, setup and hold repair (routed parasitics; wire-load models for the new nets)
      - 12
-     -
+     - 15 min 32 s from the stage's start to the repaired database
      - 44 slew violations fixed (44 buffers, 1 resized); setup: one endpoint at -28.5 ps after
        the slew repair, met after one resize and one pin swap; hold: 2,564 endpoints, -115.6 ps
        and TNS -19.5 ns, met with a 10 ps margin by 4,938 buffers (+1.0% area), the checks at
@@ -47,7 +47,7 @@ Stages
      - no overflow, 47,785 um; 156,221 nets keep their wires and lose their guides
    * - detailed route of the changed nets
      - 12
-     - 1 h 17 min to the end of the tenth iteration, then stopped
+     - 2 h 59 min to the end of the tenth iteration (pin access 12 min, first iteration 1 h 14 min, second 46 min, the others 5 to 9 min each), beside run 015's sign-off run and with swap; then stopped
      - violations by iteration: 11,404, 1,896, 1,559, 1,021, 856, 809, 790, 758, 742, 737; after
        the tenth, 583 shorts on M2 and 23 on M3, 48 M2 and 21 M1 spacing violations, 33 M2
        end-of-line keep-outs and a few others. 47 GB at its peak, with swap
