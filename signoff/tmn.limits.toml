@@ -100,3 +100,9 @@ min = 1.99
 [[goal]]
 figure = "bench_max_curve_update_cycles"
 max = 8192
+
+# Outline, fixed at RTL freeze: die 479.52 x 138.24 um (core 475.20 x 133.92 um, 3.5:1),
+# from 52% utilization of the frozen RTL's synthesized area.
+[[goal]]
+figure = "die_area_um2"
+max = 66289

@@ -45,7 +45,7 @@ Figures below name the run and commit that produced them (runs are recorded in `
 | core clock, setup at SS, signed off | 943 ps | open: -4.1 ps, 2 of 45,211 endpoints, TNS -8 ps (run 013: -255.0 ps, 433 endpoints, on the register read decode, which the repair at global route now mends) | sign-off `slack`, run 015 |
 | hold | 8 ps uncertainty | open: -115.6 ps at FF (802 endpoints), -101.9 at TT, -80.8 at SS, on the copy from the staged set into the active set, whose capture clock passes a leaf-split copy with a 170 ps stage at FF (run 013: -59.0 ps at FF) | sign-off `slack`, run 015 |
 | configuration clock | 1,887 ps | 1,886 ps, generated from the core clock | `constraints/tmn_func.sdc` |
-| outline at 52%, 3.5:1 (locked) | from the frozen RTL's synthesized area | 33,092 um2 (19,609 um2 standard cells, 13,483 um2 memories): core 475.200 x 133.92 um (3.55:1), die 479.52 x 138.24 um | run 011, `make core-size` |
+| outline at 52%, 3.5:1 (locked) | goal `die_area_um2` at most 66,289 um2, fixed at RTL freeze | 33,092 um2 synthesized (19,609 um2 standard cells, 13,483 um2 memories): core 475.200 x 133.92 um (3.55:1), die 479.52 x 138.24 um = 66,288.8 um2 | run 011, `make core-size`; sign-off `goals` |
 | utilization | 52% at the start | 57.0% after routing (the halves differ by 4.8 points; run 013: 56.7%) | `scripts/utilization.tcl`, run 015 |
 | SLVT share | at most 35% of cells | 12.2% of 158,534 cells after routing (run 013: 11.9%) | `scripts/slvt_share.tcl`, run 015 |
 | routing | no overflow, no violation | run 013: no overflow, 0 router violations, sign-off `routing` passes. Run 015: no overflow (1,363,508 um), 0 router violations after five iterations (1,101,596 um), but sign-off `routing` fails (45,240 minimum-area violations on M2 and others) on the wires rewritten by its threshold-voltage pass's extraction; through the mended pass (f130455) it passes | router logs and sign-off `routing`, runs 013 and 015 |
