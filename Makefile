@@ -39,6 +39,7 @@ check-withdrawn:
 	python3 scripts/check_withdrawn.py $(TMN_RESULTS)/1_synth.v
 
 include flow/flow.mk
+include flow/views.mk
 
 # CI in two halves that .ci/run starts side by side
 ci-function: check-tables model-test test-memory-plan function test-withdrawn-macro
@@ -80,4 +81,5 @@ pictures:
 # which renews the recorded figures (runs/signoff.csv) from this run
 signoff: final
 	$(MAKE) --no-print-directory project-checks
+	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) --record -j $(NUM_CORES)
