@@ -2,8 +2,8 @@
 #
 # A write-mask half drives 32 wmask_in pins, 0.144 um apart on one memory edge. The resizer's slew
 # repair judges every junction of that net's Steiner path with the drive resistance of the net's
-# own driver, so it put a buffer at each pin, every one driving the next (30 in series on run
-# 013's placement). With one buffer per group of neighbouring pins in place first, it finds
+# own driver, so it put a buffer at each pin, every one driving the next (up to 31 in series after
+# run 013's resize step). With one buffer per group of neighbouring pins in place first, it finds
 # nothing left to repair there. Slew and setup repair buffers already on such a net are removed
 # first, so that a placement that has the chains is mended as well; hold buffers stay.
 proc tmn_mask_trees {{min_pins 16} {cluster_pins 8} {fanout 4} {buffer_cell BUFx4f_ASAP7_75t_L}} {
