@@ -86,9 +86,13 @@ eco:
 	$(call TMN_DB_STAGE,5_2_route,eco,flow/tmn/eco.tcl,flow/tmn/hold_scope.tcl flow/tmn/gate_clocks.tcl flow/tmn/routed.tcl)
 
 # CI: through global placement, which ends with the scan stitch and the placement checks. The
-# stage reports are left out there, which saves minutes a stage and changes no result.
+# stage reports are left out, and after the first floorplan step only the slow corner's Liberty
+# is read, which saves about 15 s of loading a stage. The first step reads both because it writes
+# the SDC of the later stages, whose memory derates name each corner's copy of the cells. Neither
+# setting changes a database (the stages' checksums match those of a run with both corners).
 ci-place: synth
-	$(TMN_ORFS) SKIP_REPORT_METRICS=1 3_3_place_gp
+	$(TMN_ORFS) SKIP_REPORT_METRICS=1 2_1_floorplan
+	$(TMN_ORFS) SKIP_REPORT_METRICS=1 CORNERS=slow 3_3_place_gp
 	$(MAKE) --no-print-directory check-floorplan TMN_PLACED=$(TMN_RESULTS)/3_3_place_gp.odb
 
 TMN_PLACED ?= $(TMN_RESULTS)/3_place.odb
