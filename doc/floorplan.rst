@@ -135,51 +135,124 @@ from run 012 on. M8 and M9 carry no signals; the M7 pairs take 2 x 0.544 um of e
 Clocks
 ------
 
-One tree starts at ``clk``. ``clk_cfg`` is the output of the ICG in
-``tmn_clkgen`` and is part of that tree, as are the functional gates of the
-register sets and the engine's bin stores; every gate takes ``clk`` itself, so none
-is behind another. The tree builder clusters the leaves at most 30 sinks within 30 um;
-clustered by the buffers' load alone (run 011), one leaf net of the active set's
-branch spanned 65 um across the histogram memories and its pins saw 179 ps of slew at
-TT, against 60.
+One tree starts at ``clk``, whose pin is in the middle of the north edge. It reaches
+21,435 registers and 24 memories (32 clock pins) across the 475 x 134 um strip. Five
+clock gates take ``clk`` directly, so none is behind another:
 
-The tree builder hangs each gate at leaf level, so the registers
-behind it come a branch's delay after the rest (run 008: the ``clk_cfg`` registers
-at 1,004 ps against a register mean of 413 ps). After the tree is built, the clock
-step (``flow/tmn/gate_clocks.tcl``) moves each gate's clock pin to the tree net
-whose arrival is the mean of the ungated registers less the delay of the gate's own
-branch, and removes the buffers that then drive nothing.
+.. list-table::
+   :header-rows: 1
 
-The clock step (``flow/tmn/clock.tcl``) also takes the macro clock pins off the stock
-macro tree. Each memory gets a clock buffer of its own (BUFx8) just outside its halo,
-beside its clock pins, and the buffer's input joins the net of the root tree, behind
-no gate, that brings the memory's clock pin nearest 50 ps before the registers' mean,
-no net taking two memories, so the knot and histogram reads get more of the cycle and
-the bank inputs get hold margin. The delay from that net's driver to the pin is
-modelled as a fixed part and 0.3 ps a micron, and the fixed part is measured over
-three passes. Hung straight on a leaf net (run 011), a histogram memory 29 um from the
-net's driver got 86 ps of wire delay and 195 ps of slew at FF after routing, and came
-16 ps after the mean. In run 012's tree the memories' clock pins came 302 to 465 ps
-at SS against a target of 378 ps and a mean of 428 ps: the root nets near the
-knot memories arrive late, and the buffer and its input wire take 48 to 150 ps.
+   * - branch
+     - registers
+     - region
+   * - no gate
+     - 11,985
+     - the whole strip
+   * - staged register set (``u_regs.u_staged_gate``)
+     - 2,636
+     - north-west, beside lane 0's histograms
+   * - active register set (``u_regs.u_active_gate``)
+     - 2,634
+     - north-west and middle
+   * - engine bin stores (``g_store[0]``, ``g_store[1]``)
+     - 2,048 each
+     - middle, about 200 um wide
+   * - ``clk_cfg`` (the divider gate in ``tmn_clkgen``)
+     - 84
+     - north-west corner
+
+The tree is built by the flow's tree builder, which lays an H-tree from the clock pin
+over each sink region and then balances the gated branches against the rest. On a
+strip of 3.5:1 fed from the north middle, the first levels of the H-tree run east and
+west along the strip and the lower ones fold into its height, so every register sees
+about the same number of stages (nine buffers on the ungated branch). The builder finds each
+branch's latency through its gate and adds delay buffers ahead of the early gates.
+It finds none through the divider gate, whose output starts the generated
+``clk_cfg``, and on run 013's placement it left that branch at 740 ps against a
+register mean of 427 ps at SS. So the generated clock is taken out while the tree is
+built, ``clk_core`` reaches those registers through the gate, and the branch lands
+within 20 ps of the mean like the others. The constraints are read again after the
+build.
+
+The memories keep their own place in the schedule. Their clock pins leave the tree
+before it is built, because the builder gives macros a separate tree that clocks
+them well apart from the registers. Each memory then gets a BUFx8 of its own beside
+its clock pins, whose input joins the tree net that brings the memory about
+``TMN_BANK_CLOCK_LEAD_PS`` (50 ps) before the register mean. That lead gives the knot
+and histogram reads more of the cycle and the bank inputs hold margin.
+
+Leaf size follows from the register density and the slew limit. The registers
+average 0.34 per um2 of core, and a leaf of 20 registers at that density spans
+about 8 um, but the banks and channels make the density uneven, so a leaf can reach
+several tens of microns. Each clock pin is 0.46 fF, and a leaf wire on M2 and M3
+adds about 0.17 fF and 40 ohm per micron. Twenty pins and 80 um of wire then load a
+leaf driver with about 23 fF, and the far pins see a slew set mostly by the wire's
+own RC (about 3 kohm), so it changes little between SS and TT (run 013: 108 ps at SS
+and 105 ps at TT on the same pin). The sign-off limit of 60 ps at TT is therefore
+held at SS, with 5 ps to spare for routing, as 55 ps. The builder's own choice of
+cluster size and diameter meets that on placement parasitics (size 20 and diameter
+50 um on the ungated branch, 10 to 30 below the gates), where fixed clusters of 30
+within 30 um left 14 pins over 55 ps and a wider spread of arrivals. Every buffer of
+the tree is a BUFx24 in LVT, which keeps the stage delay of the upper levels low
+against their long wires.
+
+We judged three trees on run 013's placement, each on global-route parasitics after the hold
+step (run 019). Arrivals are at the register clock pins, skew is their spread, and clock slew is
+the worst at a register clock pin at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - skew at SS
+     - skew at FF
+     - clock slew
+     - hold buffers
+   * - run 015's tree, with the moves after the build (gates, ports, split leaves)
+     - 189.5 ps (after routing)
+     - 174.5 ps (after routing)
+     - 82.6 ps at TT (after routing)
+     - 6,295
+   * - clusters of 30 within 30 um, BUFx24 throughout
+     - 121 ps (418 to 539 ps)
+     - 111 ps (251 to 362 ps)
+     - 146 ps
+     - 5,381
+   * - clusters chosen by the builder, BUFx24 throughout (kept)
+     - 120 ps (413 to 533 ps)
+     - 106 ps (253 to 359 ps)
+     - 75 ps
+     - 4,153
+   * - clusters chosen by the builder, BUFx8 at the leaves
+     - 111 ps (471 to 582 ps, no hold step)
+     - not measured
+     - 71 ps
+     - not run
+
+On placement parasitics the kept tree spreads the registers over 75 ps (389 to 464 ps), and the
+memories' buffers widen that to 87 ps. Global routing adds about 35 ps of skew, most of it in the
+bin stores' branch (100 ps wide against 50 on placement parasitics), whose upper nets drive up
+to 15 leaf buffers over 50 to 95 um and see 130 to 220 ps of slew at those inputs. The clock
+slew at the register pins is still over the target there. Smaller leaf buffers (BUFx8, 0.82 fF
+of input against 2.27 fF) lower it and add 60 ps of insertion delay; they are the next tree to
+route.
 
 Port registers, whose budgets are counted from the register mean, may be at most 5%
-of the period (47 ps) from it at sign-off. The step moves each port register further
-than 20 ps from the mean to the leaf net nearby whose registers arrive nearest the
-mean, a micron of distance to its driver counting as 1 ps (run 012: 115 of 302 moved).
+of the period (47 ps) from it at sign-off. The tree meets that as built (all 386
+within 40 ps), so no register is moved after the build. After the tree is built the
+step stops if any memory or gate clock pin is behind a gate. The SDC is read again,
+so that the port budgets follow the real clock arrival, and slew and setup are
+repaired with the slow corner alone.
 
-The step then stops if any memory or gate clock pin is behind a gate. The SDC is read
-again, so that the port budgets follow the real clock arrival, and slew and setup are
-repaired with the slow corner alone. Hold is repaired ahead of global routing
-(``flow/tmn/hold.tcl``), with both corners loaded so that the repair sees setup at
-SS: with the fast corner alone it took delay cells that missed setup at SS by up to
-410 ps (run 012's first global route). With both corners loaded, OpenSTA gives the
-generated ``clk_cfg`` the slow corner's latency up to its gate at the fast corner as
-well (run 011's tree: 432 ps at a ``clk_cfg`` register against 287 ps with the fast
-corner alone), so the hold checks at ``clk_cfg`` registers are left out of that
-repair and of the ECO's, and judged by sign-off, which loads one corner at a time.
-``scan_en``, held at 0 in the functional mode, is released for the slew and hold
-repairs, so that its buffer tree is repaired and the shift paths get hold repair.
+Hold is repaired in two parts. With both corners loaded, OpenSTA gives the generated
+``clk_cfg`` the slow corner's latency up to its gate at the fast corner as well (run
+011's tree: 432 ps at a ``clk_cfg`` register against 287 ps with the fast corner
+alone), so the hold checks at ``clk_cfg`` registers are repaired first with one
+corner loaded at a time (``flow/tmn/hold_cfg.tcl``), fast and then slow, and every
+other check ahead of global routing with both corners (``flow/tmn/hold.tcl``), so
+that the repair sees setup at SS. The timing ECO on the routed database repeats both
+parts. ``scan_en``, held at 0 in the functional mode, is released for the slew and
+hold repairs, so that its buffer tree is repaired and the shift paths get hold repair.
 
 Scan
 ----

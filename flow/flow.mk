@@ -13,7 +13,7 @@ TMN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TMN_DONT_USE)'
 TMN_RESULTS = $(abspath $(TMN_WORK))/results/asap7/tmn/base
 
-.PHONY: kit synth floorplan place cts route vt eco final ci-place check-floorplan core-size test-withdrawn-macro clean-flow
+.PHONY: kit synth floorplan place cts route eco final ci-place check-floorplan core-size test-withdrawn-macro clean-flow
 
 # Run-time memory list, rebuilt on every call so that it always follows the installed kit
 kit:
@@ -30,60 +30,61 @@ floorplan: synth
 place: synth
 	$(TMN_ORFS) place
 
-# The tree step repairs slew and setup with the slow corner alone; hold is repaired ahead of
-# global routing and in the ECO with both corners (flow/tmn/clock.tcl and flow/tmn/hold.tcl give
-# the reasons).
+# The tree step repairs slew and setup with the slow corner alone (flow/tmn/clock.tcl). Hold at
+# the clk_cfg registers is then repaired with one corner loaded at a time (flow/tmn/hold_cfg.tcl),
+# and every other hold check ahead of global routing with both corners (flow/tmn/hold.tcl).
 cts: place
 	$(TMN_ORFS) CORNERS=slow cts
+	$(call TMN_DB_STAGE,4_cts,hold,flow/tmn/hold_cfg.tcl=fast flow/tmn/hold_cfg.tcl=slow,)
 
 # Global route, then the project's repair and clock corrections on its parasitics
 # (flow/tmn/grt_repair.tcl), then detailed route.
 route: cts
 	$(TMN_ORFS) grt
-	$(call TMN_DB_STAGE,5_1_grt,repair,flow/tmn/grt_repair.tcl,flow/tmn/gate_clocks.tcl)
+	$(call TMN_DB_STAGE,5_1_grt,repair,flow/tmn/grt_repair.tcl=slow+fast,)
 	$(TMN_ORFS) $(TMN_RESULTS)/5_2_route.odb
 
-# Routing, the threshold-voltage pass, then fill, the final report and the GDS. The timing ECO
-# below is not part of it: its detailed route has not yet converged (see eco).
-final: vt
+# Routing and the timing ECO, then fill, the final report and the GDS
+final: eco
 	$(TMN_ORFS) route
 	$(TMN_ORFS) finish
 
-# Stages of the project's own on a database of the flow, each a script run by the flow's "run"
-# target: $(call TMN_DB_STAGE,STEM,NAME,SCRIPT,FILES) on STEM.odb (5_1_grt after global
-# routing, 5_2_route after detailed routing). A flow result newer than the stage's last run is
-# kept as STEM_pre_NAME.odb, which the script reads, so that the stage runs again from the same
-# start whenever the script or the FILES it sources change; the stamp STEM_NAME.done holds their
-# checksum. The script writes STEM_NAME.odb, copied to STEM.odb only once it exists (the "run"
-# target pipes the log through tee, so the stage is judged by that database), so that a failed
-# stage leaves the flow's result in place.
+# Stages of the project's own on a database of the flow: $(call TMN_DB_STAGE,STEM,NAME,STEPS,FILES)
+# on STEM.odb (4_cts after the tree, 5_1_grt after global routing, 5_2_route after detailed
+# routing). Each step is SCRIPT=CORNERS, a script that the flow's "run" target runs with those
+# corners loaded (slow+fast for both); it reads the database TMN_STAGE_INPUT and writes
+# TMN_STAGE_OUTPUT, each step reading what the one before wrote. A flow result newer than the
+# stage's last run is kept as STEM_pre_NAME.odb, which the first step reads, so that the stage
+# runs again from the same start whenever its scripts or the FILES they source change; the stamp
+# STEM_NAME.done holds their checksum. The last step's database is copied to STEM_NAME.odb and
+# then to STEM.odb only once every step has written its own (the "run" target pipes the log
+# through tee, so each step is judged by its database), so that a failed stage leaves the flow's
+# result in place.
 define TMN_DB_STAGE
 	if [ ! -f $(TMN_RESULTS)/$(1)_$(2).done ] || [ $(TMN_RESULTS)/$(1).odb -nt $(TMN_RESULTS)/$(1)_$(2).done ]; then \
 	  cp -p $(TMN_RESULTS)/$(1).odb $(TMN_RESULTS)/$(1)_pre_$(2).odb; rm -f $(TMN_RESULTS)/$(1)_$(2).done; \
 	fi
-	if [ "$$(cat $(TMN_RESULTS)/$(1)_$(2).done 2>/dev/null)" != "$$(cat $(3) $(4) | sha1sum)" ]; then \
-	  rm -f $(TMN_RESULTS)/$(1)_$(2).odb \
-	  && $(TMN_ORFS) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(1)_$(2) \
-	  && test -f $(TMN_RESULTS)/$(1)_$(2).odb \
+	sum=$$(cat $(sort $(foreach step,$(3),$(firstword $(subst =, ,$(step))))) $(4) | sha1sum); \
+	if [ "$$(cat $(TMN_RESULTS)/$(1)_$(2).done 2>/dev/null)" != "$$sum" ]; then \
+	  rm -f $(TMN_RESULTS)/$(1)_$(2).odb; input=$(1)_pre_$(2); index=0; \
+	  for step in $(3); do \
+	    index=$$((index + 1)); output=$(1)_$(2)_$$index; corners=$${step#*=}; \
+	    TMN_STAGE_INPUT=$$input TMN_STAGE_OUTPUT=$$output $(TMN_ORFS) CORNERS="$${corners//+/ }" run \
+	      RUN_SCRIPT=$(CURDIR)/$${step%%=*} RUN_LOG_NAME_STEM=$(1)_$(2)_$$index || exit 1; \
+	    test -f $(TMN_RESULTS)/$$output.odb || exit 1; \
+	    input=$$output; \
+	  done; \
+	  cp -p $(TMN_RESULTS)/$$input.odb $(TMN_RESULTS)/$(1)_$(2).odb \
 	  && cp -p $(TMN_RESULTS)/$(1)_$(2).odb $(TMN_RESULTS)/$(1).odb \
-	  && cat $(3) $(4) | sha1sum > $(TMN_RESULTS)/$(1)_$(2).done; \
+	  && echo "$$sum" > $(TMN_RESULTS)/$(1)_$(2).done; \
 	fi
 endef
 
-# Threshold-voltage pass (flow/tmn/vt_pass.tcl): setup repair by swaps that leave the wires as
-# they are.
-vt: route
-	$(call TMN_DB_STAGE,5_2_route,vt,flow/tmn/vt_pass.tcl,flow/tmn/routed.tcl)
-
-# Timing ECO (flow/tmn/eco.tcl), to run by hand between 'route' and 'final'. Its detailed route
-# has not yet converged: in runs 012 and 014, which extracted parasitics in the session that then
-# routed, it reported about two million violations early in its first iteration; in run 017, with
-# the extraction in a session of its own, 11,404 after the first and 737 after the tenth. It
-# shares the hold repair of the hold step (flow/tmn/hold_scope.tcl), the clock procedures of the
-# tree step (flow/tmn/gate_clocks.tcl) and those of the threshold-voltage pass
-# (flow/tmn/routed.tcl).
-eco:
-	$(call TMN_DB_STAGE,5_2_route,eco,flow/tmn/eco.tcl,flow/tmn/hold_scope.tcl flow/tmn/gate_clocks.tcl flow/tmn/routed.tcl)
+# Timing ECO on the routed database: hold at the clk_cfg registers with the fast corner alone and
+# then the slow one (flow/tmn/eco_cfg.tcl), then the round of repairs, route and
+# threshold-voltage swaps with both corners (flow/tmn/eco.tcl).
+eco: route
+	$(call TMN_DB_STAGE,5_2_route,eco,flow/tmn/eco_cfg.tcl=fast flow/tmn/eco_cfg.tcl=slow flow/tmn/eco.tcl=slow+fast,flow/tmn/hold_scope.tcl flow/tmn/routed.tcl)
 
 # CI: through global placement, which ends with the scan stitch and the placement checks. The
 # stage reports are left out, and after the first floorplan step only the slow corner's Liberty

@@ -26,6 +26,14 @@ if {![info exists ::tmn_bank_clocks]} {
   }
   utl::info FLW 940 "Clock: [llength $::tmn_bank_clocks] memory clock pins held off the tree."
 
+  # The tree builder balances each gated branch against the others by the latency that timing
+  # finds through the gate. It finds none through the divider gate, whose output starts the
+  # generated clk_cfg (CTS-0179 at every clk_cfg register), and left that branch 310 ps after the
+  # register mean at SS on run 013's placement. Without the generated clock, clk_core reaches
+  # those registers through the gate and the branch is balanced with the rest. The constraints
+  # and path exceptions are read again once the tree is built.
+  delete_generated_clock [get_clocks clk_cfg]
+
   # The platform's clock wire estimate (51 ohm/um) is far above M5, where the trunks run.
   set_wire_rc -clock -layer M5
   return
@@ -34,32 +42,15 @@ if {![info exists ::tmn_bank_clocks]} {
 # Register tree arrivals, with the tree built and placement parasitics
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(TMN_FLOW)/clock_tree.tcl
+tmn_report_tree "as built"
 
-# The clock gates first (flow/tmn/gate_clocks.tcl), then the memories, on the arrivals that
-# follow from the gates' new places
-source $::env(TMN_FLOW)/gate_clocks.tcl
-tmn_rehang_gates
-estimate_parasitics -placement
-# A second pass on the arrivals that follow from the first. The moves and the buffers they free
-# shift the tree: in run 010 the active set's registers ended 60 ps before the register mean
-# and the clk_cfg registers 80 ps after it at SS, one pass having aimed each at the mean.
-tmn_rehang_gates
-estimate_parasitics -placement
+# Each memory's clock pins join one root tree net near it (flow/tmn/clock_tree.tcl).
 set mean [tmn_core_register_mean]
-set target [expr {$mean - $::env(TMN_BANK_CLOCK_LEAD_PS)}]
-
-# Each memory's clock pins join one root tree net near it (flow/tmn/gate_clocks.tcl).
-tmn_hang_memories $::tmn_bank_clocks $target $mean
-
-# Port registers near the register mean (flow/tmn/gate_clocks.tcl), with room left for what
-# routing adds: in run 011 the register skew grew from about 40 ps here to 135 ps after routing.
-estimate_parasitics -placement
-tmn_even_port_registers $mean $::env(TMN_PORT_SKEW_PS)
-# Wide leaf nets split in two (flow/tmn/gate_clocks.tcl), after the port registers have moved
-tmn_split_wide_leaves $::env(TMN_LEAF_SPAN_UM)
+tmn_hang_memories $::tmn_bank_clocks [expr {$mean - $::env(TMN_BANK_CLOCK_LEAD_PS)}] $mean
 estimate_parasitics -placement
 
-# No memory clock pin and no gate may be behind a gate (flow/tmn/gate_clocks.tcl).
+# No memory clock pin and no gate may be behind a gate (flow/tmn/clock_tree.tcl).
 tmn_check_clock_pins
 
 # Port budgets follow the built tree, so the SDC is read again before timing repair. The port
@@ -70,7 +61,10 @@ foreach clock [all_clocks] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(TMN_SDC)
+read_sdc $::env(TMN_SDC_PATHS)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+tmn_report_tree "with the memories hung"
 # Slew and capacitance first, then setup. scan_en is held at 0 by case analysis in the
 # functional mode, which leaves its buffer tree out of the slew repair (run 011: 1.0 ns at the SE
 # pins). It is released for the slew repair and held again for setup, where its 380 ps input

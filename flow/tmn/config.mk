@@ -81,6 +81,10 @@ export PDN_TCL = $(TMN_FLOW)/pdn.tcl
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(TMN_FLOW)/global_place.tcl
+# Each write-mask half of a histogram bank drives 32 memory pins in one column, on which the
+# resizer's slew repair strings one buffer per pin (run 015's worst setup path: 25 in series,
+# 0.70 ns of the period). Buffer trees are put on those nets ahead of it (flow/tmn/mask_tree.tcl).
+export PRE_RESIZE_TCL = $(TMN_FLOW)/resize.tcl
 # Setup repair on the detailed placement, over the worst share of the failing endpoints
 export POST_DETAIL_PLACE_TCL = $(TMN_FLOW)/place_repair.tcl
 export TMN_PLACE_TNS_PERCENT ?= 20
@@ -92,33 +96,21 @@ export TMN_SCAN_CHAINS = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TMN_FLOW)/clock.tcl
 export POST_CTS_TCL = $(TMN_FLOW)/clock.tcl
+# The memories' clock pins are held off the tree and hang on it afterwards, each behind a buffer
+# of its own placed outside the memory's halo, TMN_BANK_CLOCK_LEAD_PS ahead of the register mean
+# (flow/tmn/clock_tree.tcl); the buffer's delay is taken as TMN_BANK_BUFFER_PS until it is
+# measured.
 export TMN_BANK_CLOCK_LEAD_PS ?= 50
-# Each memory's clock pins hang behind a buffer of their own, placed outside the memory's halo
-# (flow/tmn/gate_clocks.tcl); its delay is taken as TMN_BANK_BUFFER_PS until it is measured.
 export TMN_BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export TMN_BANK_BUFFER_PS = 20
 export TMN_BANK_HALO_UM = 1.08
-# Port registers further than this from the register mean move to another leaf net.
-export TMN_PORT_SKEW_PS = 20
-# Leaf clusters of at most 30 sinks within 30 um. Clustered by the buffers' load alone (run 011),
-# a leaf net of the active set's branch spanned 65 um across the histogram memories and its
-# clock pins saw 179 ps of slew at TT, against 60.
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 30
-# Leaf nets whose sinks spread over more than this (x and y extents added) are split in two
-# after the clock step's moves (flow/tmn/gate_clocks.tcl).
-export TMN_LEAF_SPAN_UM ?= 60
-# On global-route parasitics (flow/tmn/grt_repair.tcl) and again on the routed ones (the ECO),
-# each leaf net on whose clock pins the slew exceeds this at SS is split once. Clock wires
-# dominate there, so the slew at SS is about that at TT (run 013: 108 ps at SS and 105 at TT on
-# the same pin), where the sign-off allows 60.
-export TMN_ROUTED_CLOCK_SLEW_PS ?= 55
-# At the same two points, port registers further than this from the register mean (late arrival
-# at SS) get a clock buffer of their own. The sign-off allows 47 ps, counted midway between early
-# and late.
-export TMN_ROUTED_PORT_SKEW_PS ?= 30
-# Setup margin of the threshold-voltage pass on the routed wires (flow/tmn/vt_pass.tcl, and the
-# ECO's last step)
+# The tree builder chooses its own cluster size and diameter (doc/floorplan.rst): on run 013's
+# placement it took 20 sinks within 50 um on the ungated branch, and gave a tighter spread of
+# arrivals and less clock slew than fixed clusters of 30 within 30 um (run 019).
+export CTS_CLUSTER_SIZE =
+export CTS_CLUSTER_DIAMETER =
+# Setup margin of the threshold-voltage pass on the routed wires (the ECO's last step,
+# flow/tmn/routed.tcl)
 export TMN_VT_MARGIN_PS ?= 5
 # At most this many rounds, each on the worst path to at most TMN_VT_PATHS failing endpoints
 export TMN_VT_ROUNDS ?= 8
@@ -137,13 +129,19 @@ export TMN_CTS_ITERATIONS ?= 600
 export SETUP_SLACK_MARGIN ?= 0
 
 # Routing
-# Hold is repaired ahead of global routing, with both corners loaded (flow/tmn/hold.tcl). After
-# global routing, slew and setup are repaired again on its parasitics, with the clock
-# corrections, in a stage of the project's (flow/tmn/grt_repair.tcl, make route), in place of the
+# Hold is repaired ahead of global routing, with both corners loaded (flow/tmn/hold.tcl), the
+# checks at clk_cfg registers having been repaired one corner at a time after the tree
+# (flow/tmn/hold_cfg.tcl). After global routing, slew and setup are repaired again on its
+# parasitics in a stage of the project's (flow/tmn/grt_repair.tcl, make route), in place of the
 # flow's own incremental repair, which would repair the hold checks at clk_cfg registers that
-# OpenSTA misreads with both corners loaded. After detailed routing a threshold-voltage pass
-# mends what setup still misses (flow/tmn/vt_pass.tcl, make vt).
+# OpenSTA misreads with both corners loaded. After detailed routing the timing ECO mends what the
+# routed parasitics show, ending with threshold-voltage swaps (flow/tmn/eco.tcl, make eco).
 export PRE_GLOBAL_ROUTE_TCL = $(TMN_FLOW)/hold.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Detailed routing, in the flow's step and in the ECO, runs on this many threads whatever
+# NUM_CORES is, so that it repeats exactly and stays in memory beside the other runs. At 14
+# threads run 015's route peaked at 47.8 GB, with swap, on a 47 GB machine.
+export TMN_ROUTE_THREADS ?= 8
+export PRE_DETAIL_ROUTE_TCL = $(TMN_FLOW)/route_threads.tcl

@@ -1,5 +1,5 @@
-# Procedures for the stages that work on the routed database: the threshold-voltage pass
-# (flow/tmn/vt_pass.tcl) and the ECO (flow/tmn/eco.tcl).
+# Procedures for the stages that work on the routed database: the timing ECO
+# (flow/tmn/eco.tcl, flow/tmn/eco_cfg.tcl).
 
 # Parasitics of the routed wires of the database odb, extracted in an OpenROAD session of its
 # own and written to spef. The extraction rewrites the wires of the database it runs on: a DEF
@@ -30,8 +30,8 @@ proc tmn_extract_spef {odb spef} {
 proc tmn_routed_timing {odb spef when read_constraints} {
   file delete $spef
   tmn_extract_spef $odb $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
   }
   if {$read_constraints} {
     set ::clock_tree_built 1
@@ -98,4 +98,93 @@ proc tmn_vt_setup_pass {margin} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+}
+
+# ECO placement and unrouting, shared by the ECO's stages (flow/tmn/eco.tcl, flow/tmn/eco_cfg.tcl)
+
+# Master of every cell before a repair
+proc tmn_eco_snapshot {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  return $before
+}
+
+# Cells that the repair added or resized are legalized, every other cell holding its place.
+# Returns them.
+proc tmn_eco_place {before} {
+  set changed {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 950 "ECO: [llength $changed] cells added or resized."
+  if {[llength $changed]} {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $changed
+}
+
+# The wires of every net on a changed cell go, and so do those of the nets on the cells that abut
+# a changed cell in its row, whose pins can lose their access points to the new neighbour
+# (DRT-1231 on untouched nets); the router lays them again along their guides.
+proc tmn_eco_unroute {changed} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst $changed { dict set cells [$inst getName] $inst }
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  foreach inst $changed {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach other [dict get $rows [$box yMin]] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] && [$other_box xMin] <= [$box xMax]} {
+        dict set cells [$other getName] $other
+      }
+    }
+  }
+  set nets {}
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  set unrouted 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  utl::info FLW 951 "ECO: wires of $unrouted nets removed, on [llength $changed] changed cells and [expr {[dict size $cells] - [llength $changed]}] cells beside them."
+  return $unrouted
+}
+
+# Signal nets with more than one pin and no wire
+proc tmn_unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr count }
+  }
+  return $count
 }

@@ -73,10 +73,10 @@ set total [llength $located]
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} { return "" }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] getName]
-    }
+  # The driver alone: a walk over every pin of the ungated clock net, once a flop, took 8 minutes.
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
   }
   return ""
 }

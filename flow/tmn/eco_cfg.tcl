@@ -1,0 +1,22 @@
+# Hold repair at the clk_cfg registers on the routed database, with one corner loaded (CORNERS):
+# the first steps of the ECO's stage (make eco), with the fast corner and then the slow one. The ECO itself loads both corners and leaves these checks out, for the reason
+# given in flow/tmn/hold_cfg.tcl. The nets that the repair touches are left unrouted, and the
+# ECO's route lays them.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TMN_FLOW)/routed.tcl
+set corner $::env(CORNERS)
+set start $::env(RESULTS_DIR)/$::env(TMN_STAGE_INPUT)
+load_design $::env(TMN_STAGE_INPUT).odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+tmn_routed_timing $start.odb $start.spef "$corner corner, before the repair at clk_cfg registers" 1
+
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -to [get_clocks clk_core]
+puts "Hold at clk_cfg registers, $corner corner:"
+report_worst_slack -min
+set before [tmn_eco_snapshot]
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_worst_slack -min
+tmn_eco_unroute [tmn_eco_place $before]
+orfs_write_db $::env(RESULTS_DIR)/$::env(TMN_STAGE_OUTPUT).odb

@@ -1,0 +1,36 @@
+# Hold repair at the clk_cfg registers, with one corner loaded (CORNERS): the steps of a stage on
+# the tree's database (make cts), first with the fast corner and then with the slow one.
+#
+# With both corners loaded, OpenSTA gives the generated clk_cfg the slow corner's latency up to
+# its gate at the fast corner as well, so the hold step ahead of global routing leaves the checks
+# at clk_cfg registers out (flow/tmn/hold_scope.tcl). Here they are the only hold checks left,
+# and with one corner loaded they read as sign-off reads them. scan_en is released, so that the
+# shift paths into the scan inputs of those registers are repaired too: in the shift mode every
+# register takes clk_scan from the same port through the same tree and gates. The fast corner
+# cannot see setup at SS, but the paths into clk_cfg registers have a clk_cfg period or a
+# two-cycle path of clk_core to meet it in; the slow corner's session sees setup at SS.
+source $::env(SCRIPTS_DIR)/load.tcl
+set corner $::env(CORNERS)
+load_design $::env(TMN_STAGE_INPUT).odb 4_cts.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -to [get_clocks clk_core]
+estimate_parasitics -placement
+
+puts "Hold at clk_cfg registers, $corner corner, before repair:"
+report_worst_slack -min
+report_worst_slack -max
+repair_timing_helper -hold
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "Hold at clk_cfg registers, $corner corner, after repair:"
+report_worst_slack -min
+report_worst_slack -max
+orfs_write_db $::env(RESULTS_DIR)/$::env(TMN_STAGE_OUTPUT).odb
