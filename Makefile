@@ -4,7 +4,7 @@ NUM_CORES ?= 4
 SIGNOFF_CONFIG = signoff/tmn.toml
 PYTHON_EXE ?= python3
 
-.PHONY: pictures project-checks all tables check-tables model-test bench function early ci ci-function ci-flow signoff memory-plan memory-plan-check test-memory-plan check-withdrawn
+.PHONY: test-repeater-chains pictures project-checks all tables check-tables model-test bench function early ci ci-function ci-flow signoff memory-plan memory-plan-check test-memory-plan check-withdrawn
 
 all: final
 
@@ -42,12 +42,15 @@ include flow/flow.mk
 include flow/views.mk
 
 # CI in two halves that .ci/run starts side by side
-ci-function: check-tables model-test test-memory-plan function test-withdrawn-macro
+ci-function: check-tables model-test test-memory-plan function test-withdrawn-macro test-views-model test-repeater-chains
 
 ci-flow: ci-place early check-withdrawn memory-plan-check
 
 test-memory-plan:
 	tests/cases/memory_plan/run.sh
+
+test-repeater-chains:
+	tests/cases/repeater_chains/run.sh
 
 memory-plan-check:
 	$(MAKE) --no-print-directory memory-plan MEMORY_PLAN=build/memory_plan.rst

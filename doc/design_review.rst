@@ -10,7 +10,9 @@ requirements and working concrete cases through it step by step. R1 to R9 come
 from the first reading and R10 to R14 from a second one. Their fixes are now part
 of the specification or of the integration notes, and no requirement was relaxed
 for them. R15 was found by the testbench, and R16 to R19 by the layout runs; their
-fixes are in the RTL alone, and R19's also in the functional constraints.
+fixes are in the RTL alone, and R19's also in the functional constraints. R20 to R24
+were found by reading the flow and the records of runs 013 to 018 against the
+sign-off results; their fixes are in the flow.
 
 The status of a case is the result of the tests and runs named in its last
 column. Bench runs are named by their ``+test=`` argument, and model tests by
@@ -245,6 +247,56 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
      - an assertion in ``tmn_regs`` that the staged gate opens only with
        ``cfg_enable``, in every cycle of every bench run (seen to fail with
        ``cfg_enable`` taken out of the enable); run 009 for the failing case
+   * - R20
+     - The clock tree was patched rather than built: after the builder, a step
+       re-hung the gates, moved port registers and split wide leaves, and the
+       split copies doubled the load of the nets above them. Run 015 ended with
+       189.5 ps of register skew at SS, 82.6 ps of clock slew at TT and a hold
+       miss of 115.6 ps behind an overloaded net, after 6,295 hold buffers.
+     - high
+     - The builder balances every gated branch; ``clk_cfg``'s generated clock,
+       through which it found no path, is taken out during the build. Nothing
+       is moved afterwards but the memories' clock buffers (Floorplan, clocks
+       and power, Clocks).
+     - run 019: 120 ps of skew at SS and 106 at FF on global-route parasitics,
+       4,153 hold buffers. Not yet met: clock slew at register pins (75 ps at
+       SS on global-route parasitics) and the routed figures (run 020)
+   * - R21
+     - The timing ECO was not part of ``make final``, and its detailed route
+       stalled at 737 violations (run 017), the nets that kept their wires
+       having lost their guides.
+     - high
+     - The ECO is a stage of ``make final``; every net keeps its guides, and the
+       nets on cells beside a changed cell are laid again too.
+     - run 020
+   * - R22
+     - The worst setup path of run 015 was 25 repeaters in series on a
+       histogram write-mask net: the placement's slew repair judged each
+       junction of the pin column with the first driver's resistance and put
+       a buffer at every pin. 184 chains of six or more repeaters stood on
+       timed paths of run 015's final layout, 20 of them on the mask nets.
+     - medium
+     - Buffer trees on nets that reach 16 or more memory pins, ahead of the
+       placement's repair (``flow/tmn/mask_tree.tcl``).
+     - ``scripts/repeater_chains.tcl`` (seen to fail on bad inputs); on run
+       013's placement the mask endpoints went from -26.0 to +586 ps. Not yet
+       run through a whole layout
+   * - R23
+     - Hold at ``clk_cfg`` registers was repaired nowhere, since OpenSTA mixes
+       the corners' latency up to the divider gate when both are loaded, so
+       shift-mode hold into those registers was left to chance.
+     - medium
+     - Those checks are repaired with one corner loaded at a time, after the
+       tree and again after routing (``flow/tmn/hold_cfg.tcl``,
+       ``flow/tmn/eco_cfg.tcl``), with ``scan_en`` released.
+     - run 019: 8.4 ps at FF and 37.4 ps at SS before repair, 3 buffers;
+       routed figures in run 020
+   * - R24
+     - Detailed routing peaked at 47.8 GB at 14 threads, with swap, on a 47 GB
+       machine.
+     - low
+     - Detailed routing is pinned to 8 threads (``TMN_ROUTE_THREADS``).
+     - run 020
 
 The same readings found these parts of the plan sound: the 32-cycle stage sum,
 the curve and histogram capacity per lane, one bank read per pixel per lane, the

@@ -188,3 +188,13 @@ are beside this table.
      -
      -
      - ``018-leaf-split-trial.rst``
+   * - 019
+     - f9fdff7 (frozen)
+     - run 013's placement through the tree step (tree built alone, ``clk_cfg`` balanced by the builder), the hold steps and global route, with three trees (commit 1440504)
+     - tree C: -13.2 after the tree; -213.6 at global route, -64.0 after its repair
+     - tree C: -20 after the tree; -19,801 at global route, -484 after its repair
+     - tree C: 4,153 hold buffers ahead of global routing (tree A: 5,381); 1,451 endpoints failing on global-route parasitics
+     - none
+     - not routed
+     -
+     - ``019-tree-trials.rst``
