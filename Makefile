@@ -30,10 +30,15 @@ function:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(TMN_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/early
 
+# Memory plan from the synthesized netlist, or from the final netlist and DEF once the DEF
+# exists. MEMORY_PLAN_RUN names the run and commit in its header.
 MEMORY_PLAN ?= doc/memory_plan.rst
+MEMORY_PLAN_DEF ?= $(wildcard $(TMN_RESULTS)/6_final.def)
+MEMORY_PLAN_RUN ?=
 
 memory-plan:
-	python3 scripts/memory_plan.py $(TMN_RESULTS)/1_synth.v --out $(MEMORY_PLAN)
+	python3 scripts/memory_plan.py $(if $(MEMORY_PLAN_DEF),$(TMN_RESULTS)/6_final.v --def $(MEMORY_PLAN_DEF),$(TMN_RESULTS)/1_synth.v) \
+	  --out $(MEMORY_PLAN) $(if $(MEMORY_PLAN_RUN),--run "$(MEMORY_PLAN_RUN)")
 
 check-withdrawn:
 	python3 scripts/check_withdrawn.py $(TMN_RESULTS)/1_synth.v
@@ -69,7 +74,7 @@ project-checks:
 	TMN_ODB=$(TMN_RESULTS)/6_final.odb TMN_PNG=$(FINAL_CHECKS)/final.png openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/utilization.tcl
 	TMN_ODB=$(TMN_RESULTS)/6_final.odb TMN_CORNER=slow TMN_SPEF=$(TMN_RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl
 	TMN_ODB=$(TMN_RESULTS)/6_final.odb TMN_CORNER=fast TMN_SPEF=$(TMN_RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl
-	python3 scripts/memory_plan.py $(TMN_RESULTS)/6_final.v --out $(FINAL_CHECKS)/memory_plan.rst
+	python3 scripts/memory_plan.py $(TMN_RESULTS)/6_final.v --def $(TMN_RESULTS)/6_final.def --out $(FINAL_CHECKS)/memory_plan.rst
 	$(PYTHON_EXE) scripts/check_withdrawn.py $(TMN_RESULTS)/1_synth.v $(TMN_RESULTS)/6_final.v $(TMN_RESULTS)/6_final.gds
 
 # Pictures for the documents, from the flow's own final images (ImageMagick): the routed layout and

@@ -256,38 +256,196 @@ and the test program takes the parity from it. In function ``scan_en`` must be
 held at 0. The memories are not on the chains, and the block must be reset after
 a scan test, which also initializes them again.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-The views are built from the routed database. The block has not been routed yet, so
-none of them exists so far; the SDC files in ``constraints/`` are the only ones that
-can be used now.
+``make views`` builds the hand-off views from the final database (``6_final.odb``, with the
+flow's ``6_final.gds``) into ``views/`` of the flow's work folder, and reads each one back with
+the tool that takes it. ``make signoff`` runs it after the project's own checks. The timing
+views are made at SS, TT and FF, each with the platform's Liberty for the flow's
+threshold-voltage flavours and the memories' typical-only views.
+
+The figures in this section come from ``make views`` on a copy of run 015's final database (its
+router output through the mended threshold-voltage pass) and from sign-off on run 015. Run 015 is
+not signed off, so they describe that database only.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - content
    * - GDS
-     - routed layout of ``tmn_top``. The 24 memory macros are empty cells,
-       because the kit gives them as abstracts only, and their layout comes from
-       the memory release when the chip is merged.
+     - ``tmn_top.gds``
+     - The flow's own layout. KLayout reads back one top cell, ``tmn_top``, on the LEF outline
+       (479.52 x 138.24 um). The memories in it are empty cells, because the kit gives
+       them as abstracts only, and their layout comes from the memory release when the chip
+       is merged.
    * - LEF
-     - abstract with the outline, the signal pins, the M9 power pins and the
-       routing obstructions
+     - ``tmn_top.lef``
+     - Abstract written by ``write_abstract_lef -bloat_occupied_layers``, with the outline, 271
+       signal pins, VDD and VSS, and the obstructions.
    * - Liberty
-     - timing model at the SS corner for setup and the FF corner for hold.
-       Paths through the macros rest on their typical-only model and are
-       estimates.
+     - ``tmn_top_SS.lib``, ``tmn_top_TT.lib``, ``tmn_top_FF.lib``
+     - Timing model of the functional mode at each corner, written by ``write_timing_model``
+       from the final database and that corner's SPEF.
    * - netlist
-     - Verilog of the routed block after scan insertion, with the macros as
-       instances
+     - ``tmn_top.v``, ``tmn_top.pg.v``
+     - Verilog of the final database without and with supply pins. Fill, tap and decap cells are
+       left out. The netlist with supply pins links with the kit's LEFs, and none of its 158,558
+       instances has an open supply pin.
    * - SPEF
-     - parasitics extracted from the routed block
+     - ``tmn_top.SS.spef``, ``tmn_top.TT.spef``, ``tmn_top.FF.spef``
+     - Routed parasitics. The three files hold the same extraction, because ASAP7 has one set of
+       extraction rules.
    * - SDC
-     - one file per mode, ``func`` (``clk_core``, ``clk_cfg`` and the port
-       budgets) and ``shift`` (``clk_scan``)
+     - ``tmn_top.func.sdc``, ``tmn_top.shift.sdc``
+     - Each mode's constraints (``func`` from ``tmn_func.sdc`` and ``tmn_func_paths.sdc``,
+       ``shift`` from ``tmn_shift.sdc``) written as one plain file on the routed block at SS.
+       Read back, each gives the same slack as the mode's own files.
+   * - pin order
+     - ``tmn_top.pins.csv``
+     - Every signal pin with its direction, side, layer, place in the order of its side, and
+       centre in um.
 
-The memory plan lists every macro instance with its shape (:doc:`memory_plan`). The
-synthesized netlist holds no 256x128 shape; the GDS is checked the same way once it
-exists.
+The memory plan (:doc:`memory_plan`) lists every macro instance with its shape and its place in
+run 015's final database. ``scripts/check_withdrawn.py`` finds no 256x128 shape in that run's
+synthesized and final netlists or in its GDS.
+
+Abstract, pins and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every layer from M1 to M9 is obstructed over the outline, so the chip routes nothing
+across the block. The signal pins are on the edges as the Pins section gives them. The pin order
+table counts north and south pins from west to east, and west and east pins from north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signal pins
+     - layer
+   * - north
+     - 111
+     - M5
+   * - east
+     - 80
+     - M4
+   * - west
+     - 80
+     - M4
+   * - south
+     - none
+     -
+
+The power pins are VDD and VSS, 44 straps each on M9, 1.6 um wide and running over the height of
+the core. The chip's grid continues over the block on the block's own M8 and M9 straps and joins
+it at these pins.
+
+Timing model
+~~~~~~~~~~~~
+
+Every arc of the model is to ``clk`` rising. ``clk_cfg`` is not in the model, because a clock
+made inside the block cannot carry an arc of a model. The ``clk_cfg`` registers are timed from
+``clk`` through their gate, so the AXI4-Lite ports also have their arcs to ``clk``. The chip
+must time them as two-cycle paths between the ``clk`` edges that coincide with rising edges of
+the fabric clock, with the budgets of the Clocks section.
+
+The model is written with no driving cell on the inputs, because ``write_timing_model`` would
+count the clock port's driving cell into every arc, and the chip's own clock driver would then
+be counted twice. It has no derate either, so the chip applies its own OCV to it. VDD and VSS
+appear in it as plain pins.
+
+The model carries only the late clock-to-output of each output. The earliest arrival at an
+output can come up to 40 ps sooner (33.5 ps measured at SS), so the chip must keep 40 ps of hold
+margin on every path that starts at an output of the block.
+
+``make views`` holds each corner's model to the block's own flat timing (OpenSTA on the netlist
+and SPEF views) at 30 sampled ports, 16 inputs and 14 outputs, with every port delay at 0
+against ``clk``. Setup, hold and the late clock-to-output may differ by
+``TMN_MODEL_TOLERANCE_PS`` (5 ps), and the early clock-to-output by
+``TMN_MODEL_EARLY_TOLERANCE_PS`` (40 ps), both set in ``flow/views.mk``. The largest differences
+on run 015 were these (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup and hold
+     - late clock-to-output
+     - early clock-to-output
+   * - SS
+     - 0.00
+     - 3.03
+     - 33.48
+   * - TT
+     - 0.00
+     - 3.03
+     - 23.63
+   * - FF
+     - 0.00
+     - 3.83
+     - 18.48
+
+There is no model of the scan shift mode. Its port budgets are in the ``shift`` SDC.
+
+Estimates
+~~~~~~~~~
+
+The memories have a typical view only, and the same view is read at every corner. Every path
+through a memory (the knot reads, the histogram updates and the curve engine's accesses) is
+therefore an estimate at SS and FF as much as at TT, in the block's sign-off figures and in the
+views. The block's constraints give the memories' cells a 10% derate in place of the 5% on other
+cells to cover that. The model is written without derates, so wherever a memory takes part in one
+of its figures that 10% is lost, and the chip's own OCV does not restore it.
+
+IR drop
+~~~~~~~
+
+Sign-off's ``ir`` check on run 015 gives a static drop of 1.30% on VDD and 1.19% on VSS at the
+worst pin, against the block's 2% per rail. It uses the bench workload's power with 4 mW for each
+``fakeram_256x64`` and 5 mW for each ``fakeregfile_128x64``, and it takes the M9 straps as the
+sources (:doc:`floorplan`, Power grid). The drop in the chip's grid down to those straps is not
+in that figure and adds to it. If the chip holds the sum to 2% of the rail, its own grid may drop
+at most 0.70% on VDD and 0.81% on VSS at the block's straps. How the rail budget is shared
+between the chip and the block is for the chip to set.
+
+Rules for each instance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip carries four instances, one per canvas, and each one must be connected by these rules.
+The sections named give the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - rule
+     - section
+   * - ``clk``
+     - The core clock, 943 ps in function and 10 ns in scan shift. It must run while ``rst_n``
+       is low. The fabric clock at the instance's AXI4-Lite master is balanced against the
+       block's insertion delay.
+     - Clocks
+   * - ``cfg_phase``
+     - Comes from the divider that makes the 530 MHz fabric clock of the instance's AXI4-Lite
+       master, high in the core cycle that starts with each rising edge of that clock. It keeps
+       toggling while ``rst_n`` is low and is timed on ``clk`` with 380 ps outside the block.
+     - Clocks
+   * - ``s_axil_*``, ``cfg_irq``
+     - The master is clocked by that fabric clock. Paths are timed as two-cycle paths on the
+       ``clk`` edges that coincide with its rising edges, with 1,000 ps of the 1,886 ps cycle
+       outside the block. The master is held in reset whenever ``rst_n`` is low.
+     - Clocks, Register port, Reset
+   * - ``rst_n``
+     - Active low, synchronous to ``clk``, at least 16 core cycles, and driven by logic timed on
+       ``clk``, because the block has no reset synchronizer. The pixel source should restart at a
+       frame start after it.
+     - Reset
+   * - every output
+     - 40 ps of hold margin on the paths that start there.
+     - Timing model above
+   * - ``scan_en``
+     - Held at 0 in function, high in scan shift with ``clk`` at 100 MHz. The block is reset
+       after a scan test.
+     - Scan
