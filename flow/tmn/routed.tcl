@@ -30,8 +30,8 @@ proc tmn_extract_spef {odb spef} {
 proc tmn_routed_timing {odb spef when read_constraints} {
   file delete $spef
   tmn_extract_spef $odb $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
   if {$read_constraints} {
     set ::clock_tree_built 1
@@ -43,6 +43,8 @@ proc tmn_routed_timing {odb spef when read_constraints} {
   report_worst_slack -min
   report_tns
   report_check_types -max_slew -max_capacitance
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -fields {slew cap fanout} -digits 1
 }
 
 # Setup repair by threshold-voltage swaps alone: the cells of the three flavours share their
