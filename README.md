@@ -14,23 +14,22 @@ The picture is the routed layout of run 015 (the flow's own final image, `make p
 RUN=015`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
 figures are excerpted in `runs/015-excerpts/routing.txt`.
 
-**Status: not signed off.** The RTL is frozen at commit f9fdff7. Run 013 is `make signoff` in
-one piece on a clean clone of commit a2d804e: synthesis to GDS, `make project-checks` and the
-whole `signoff run signoff/tmn.toml --record` (both modes, flat), in 5 h 38 min at eleven
-threads (record in `runs/013-make-signoff-one-piece.rst`), verdict SIGNOFF OPEN: IR drop,
-routing, DRC and LVS pass; slack, electrical and clocks were open. Since then the flow repairs
-slew and setup on global-route parasitics and ends routing with threshold-voltage swaps. Run
-015 took run 013's placement through that flow, and a whole sign-off run with `--record` on its
-GDS (record in `runs/015-repair-at-global-route.rst`) gave SIGNOFF FAIL: setup is down to
--4.1 ps (2 endpoints; run 013: -255.0 ps), but hold misses by 115.6 ps at FF behind an
-overloaded clock net, and routing, DRC and LVS fail on wires that the threshold-voltage pass
-rewrote by extracting parasitics in the OpenROAD session that wrote the database. That fault is
-mended (commit f130455: extraction in an OpenROAD session of its own): on the GDS of run 015's router output
-through the mended pass, sign-off's routing, drc and lvs checks pass. The timing ECO on the
-routed database, whose route had failed in runs 012 and 014 from the same extraction fault, now
-routes (run 017: 11,404 violations after the first iteration, against about two million), and
-its repair meets hold on the routed parasitics, but its route stalled at 737 violations and was
-stopped (`runs/017-eco-on-run-015.rst`); it stays out of `make final`.
+**Status: not signed off.** The block does not yet sign off on the reduced memory list: the
+curve tables sit in sixteen 256x64 banks in place of the withdrawn 256x128 with the pixel
+latency unchanged at 32 cycles, but timing and the clock are still open (below). No
+release has been made. The RTL is frozen at commit f9fdff7. The last whole sign-off run
+is run 015's (`signoff run --record` on its GDS, at ebd08a5): SIGNOFF FAIL, with setup at -4.1 ps,
+hold at -115.6 ps at FF behind an overloaded clock net, slew over the limit at 38 pins, and the
+clock's port skew and slew over their limits; its routing, DRC and LVS failures came from an
+extraction fault that is mended (f130455), and those three checks pass on its router output
+through the mended pass. The last `make signoff` in one piece is run 013's (a2d804e, SIGNOFF
+OPEN). Since then the clock tree is built to its limits instead of being corrected after the
+build (commit 1440504, run 019): the tree builder balances every gated branch, `clk_cfg`
+included, and on run 013's placement the register skew on global-route parasitics is 120 ps at
+SS and 106 ps at FF (run 015: 189.5 and 174.5 ps after routing), with 4,153 hold buffers ahead of
+global routing against 6,295. Hold at the `clk_cfg` registers is repaired with one corner loaded
+at a time, and the timing ECO is now a stage of `make final`. Run 020 takes that tree through
+detailed routing and the ECO (`runs/020-built-tree-routed.rst`); it has no sign-off run yet.
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
@@ -45,7 +44,7 @@ Figures below name the run and commit that produced them (runs are recorded in `
 | core clock, setup at SS, signed off | 943 ps | open: -4.1 ps, 2 of 45,211 endpoints, TNS -8 ps (run 013: -255.0 ps, 433 endpoints, on the register read decode, which the repair at global route now mends) | sign-off `slack`, run 015 |
 | hold | 8 ps uncertainty | open: -115.6 ps at FF (802 endpoints), -101.9 at TT, -80.8 at SS, on the copy from the staged set into the active set, whose capture clock passes a leaf-split copy with a 170 ps stage at FF (run 013: -59.0 ps at FF) | sign-off `slack`, run 015 |
 | configuration clock | 1,887 ps | 1,886 ps, generated from the core clock | `constraints/tmn_func.sdc` |
-| outline at 52%, 3.5:1 (locked) | goal `die_area_um2` at most 66,289 um2, fixed at RTL freeze | 33,092 um2 synthesized (19,609 um2 standard cells, 13,483 um2 memories): core 475.200 x 133.92 um (3.55:1), die 479.52 x 138.24 um = 66,288.8 um2 | run 011, `make core-size`; sign-off `goals` |
+| outline at 52%, 3.5:1 (locked) | goal `die_area_um2` at most 66,289 um2, fixed at RTL freeze | 33,092 um2 synthesized (19,609 um2 standard cells, 13,483 um2 memories): core 475.200 x 133.92 um (3.55:1), die 479.52 x 138.24 um = 66,288.8 um2 | run 011, `make core-size`; the goal joined the limits after run 015, so sign-off's `goals` check has not yet judged it |
 | utilization | 52% at the start | 57.0% after routing (the halves differ by 4.8 points; run 013: 56.7%) | `scripts/utilization.tcl`, run 015 |
 | SLVT share | at most 35% of cells | 12.2% of 158,534 cells after routing (run 013: 11.9%) | `scripts/slvt_share.tcl`, run 015 |
 | routing | no overflow, no violation | run 013: no overflow, 0 router violations, sign-off `routing` passes. Run 015: no overflow (1,363,508 um), 0 router violations after five iterations (1,101,596 um), but sign-off `routing` fails (45,240 minimum-area violations on M2 and others) on the wires rewritten by its threshold-voltage pass's extraction; through the mended pass (f130455) it passes | router logs and sign-off `routing`, runs 013 and 015 |
@@ -54,7 +53,7 @@ Figures below name the run and commit that produced them (runs are recorded in `
 | cells | about 50,000 planned, 1.5 times that at most by sign-off's count | 153,979 synthesized; sign-off `size` passes | run 013 (the same as run 011) |
 | scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 013 and run 015 final netlists |
 | no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 013 and run 015 final netlists |
-| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: `u_lane0.u_hist.update_valid` 59.1 ps after the register mean at SS (3 of 307 port registers over 47 ps); clock slew up to 82.6 ps at TT at 21 pins (run 013: 105 ps at 57 pins, 18 port registers over); insertion 429 ps mean at SS (275 at FF), register skew 189.5 ps at SS (run 013: 137.1); memories 62 ps before the register mean at SS, 44 at FF | sign-off `clocks`, `scripts/clock_report.tcl`, run 015 |
+| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: `u_lane0.u_hist.update_valid` 59.1 ps after the register mean at SS (3 of 307 port registers over 47 ps); clock slew up to 82.6 ps at TT at 21 pins (run 013: 105 ps at 57 pins, 18 port registers over); insertion 429 ps mean at SS (275 at FF), register skew 189.5 ps at SS (run 013: 137.1); memories 62 ps before the register mean at SS, 44 at FF. The built tree of run 019 (commit 1440504, run 013's placement, global-route parasitics): register skew 120 ps at SS (413 to 533 ps) and 106 ps at FF, every port register within 40 ps of the mean, clock slew up to 75 ps at SS at register pins | sign-off `clocks`, `scripts/clock_report.tcl`, run 015, run 019 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass | sign-off `coverage`, `mutants`, runs 013 and 015 |
 | DRC, LVS | clean | run 013: both pass (LVS traces the metal and vias to the cells' pins, the kit having no LVS deck; the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and 150,146 markers in 14 rules that stock blocks break too are not judged). Run 015: both fail, 100 database shapes missing from the GDS and 40,550 V1 enclosures by M2 under 5 nm among others, on the rewritten wires; run 015 through the mended pass (f130455): both pass | sign-off `drc`, `lvs`, runs 013 and 015 |
 
@@ -72,9 +71,27 @@ which gave 45,240 minimum-area violations on M2 among others, 40,550 V1 enclosur
 and 100 database shapes missing from the GDS. Since f130455 the extraction runs in an OpenROAD
 session of its own on a written database; run 015's router output through the mended pass gave
 the same swaps and a GDS on which `signoff run --only routing,drc,lvs` passes every item.
-A clean clone with an empty HOME passed `.ci/run` at commit 41fcf9d in 38 min 4 s, beside
-sign-off's routing, DRC and LVS checks and a tree-step trial (at bfc717a in 25 min 29 s; the aim
-is 20 minutes).
+The hand-off views are built by `make views` (part of `make signoff`) and read back by the tools
+that take them; on a copy of run 015's final database every view and the timing model's
+comparison with the block's own timing passed (doc/integration.rst, Hand-off). The memory plan
+(doc/memory_plan.rst) is generated from run 015's final netlist and DEF.
+
+CI aims at 20 minutes. Clean clones with an empty HOME, step times in min:s:
+
+| step | 91da8bf | c5861bc | 1440504 |
+|---|---|---|---|
+| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 |
+| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 |
+| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 |
+| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 |
+| whole run | 43:49 | 41:33 | 30:35 |
+
+At c5861bc the floorplan and placement stages after the first read only the slow corner's
+Liberty (the same databases), and at 1440504 the scan stitch finds a flop's gate from its clock
+net's driver instead of from every pin of the ungated clock net (453 s to 4 s standalone). The
+1440504 run shared the machine with a detailed route at eight threads. Synthesis and `--early`
+alone take about 19 minutes, so the aim needs a faster synthesis, and any change of its settings
+would change the netlist that every layout run starts from.
 
 What is open, with the cause found so far (details in `runs/015-repair-at-global-route.rst`,
 `runs/017-eco-on-run-015.rst` and `runs/013-make-signoff-one-piece.rst`; every open item is in
@@ -144,11 +161,11 @@ clock step walks through inverters; the root tree holds none.
 | `make ci` | the CI test command: the generated tables, the model tests, `signoff run --only lock,design,bench,coverage,mutants`, the withdrawn-shape test, and side by side the flow through global placement with its checks, the floorplan check, `signoff run --early` on the placed database and the memory plan |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `vt`, `final` | the implementation flow by stage, in `build/tmn`; `route` is global route, the repair and clock corrections on its parasitics, and detailed route; `vt` is the threshold-voltage pass on the routed wires, between `route` and the fill of `final` |
-| `make eco` | the timing ECO on the routed database, by hand between `route` and `final`; not part of `final`, since its detailed route has not yet converged (run 017: 737 violations after ten iterations; the failures of runs 012 and 014 came from extracting in the OpenROAD session that then routed, mended in f130455). `TMN_ECO_START=repaired` restarts it from its repaired database |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the implementation flow by stage, in `build/tmn`; `cts` is the tree and the hold repair at the `clk_cfg` registers one corner at a time, `route` is global route with the hold repair ahead of it, the repair on its parasitics and detailed route, `eco` is the timing ECO on the routed database (hold at the `clk_cfg` registers one corner at a time, then slew, setup and hold with both corners, the route of the changed nets and threshold-voltage swaps), and `final` adds fill, the final report and the GDS |
+| `make views` | the hand-off views of the final database (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, pin order) in `build/tmn/views`, each read back by the tool that takes it, and the timing model held to the block's own timing |
 | `make project-checks` | the project's own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT share, utilization, clock report at both corners, memory plan, withdrawn shape |
 | `make pictures RUN=NNN` | the routed-layout picture and the run's IR map of the flow, from the flow's final images |
-| `make signoff` | rebuilds the level from a clean checkout to GDS and runs the project's own checks and the whole sign-off with `--record`. Its last run is run 013, on a clean clone of commit a2d804e at eleven threads (`make signoff NUM_CORES=11`), 5 h 38 min, verdict SIGNOFF OPEN |
+| `make signoff` | rebuilds the level from a clean checkout to GDS and runs the project's own checks, the views and the whole sign-off with `--record`. Its last run is run 013, on a clean clone of commit a2d804e at eleven threads (`make signoff NUM_CORES=11`), 5 h 38 min, verdict SIGNOFF OPEN |
 
 `NUM_CORES` sets the thread count of every tool (default 4); runs repeat exactly at
 a fixed count.
