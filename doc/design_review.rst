@@ -295,8 +295,10 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
      - Detailed routing peaked at 47.8 GB at 14 threads, with swap, on a 47 GB
        machine.
      - low
-     - Detailed routing is pinned to 8 threads (``TMN_ROUTE_THREADS``).
-     - run 020
+     - Detailed routing is pinned to 8 threads (``TMN_ROUTE_THREADS``), so
+       that it repeats exactly. Its memory does not follow the thread count
+       (run 020: 47.7 GB at 8 threads), so nothing large runs beside it.
+     - run 020; not met: the peak is still above the machine's memory
 
 The same readings found these parts of the plan sound: the 32-cycle stage sum,
 the curve and histogram capacity per lane, one bank read per pixel per lane, the

@@ -141,7 +141,8 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Detailed routing, in the flow's step and in the ECO, runs on this many threads whatever
-# NUM_CORES is, so that it repeats exactly and stays in memory beside the other runs. At 14
-# threads run 015's route peaked at 47.8 GB, with swap, on a 47 GB machine.
+# NUM_CORES is, so that it repeats exactly and leaves cores to other runs. Its memory hardly
+# follows the thread count: run 015's route peaked at 47.8 GB at 14 threads and run 020's at
+# 47.7 GB at 8, with swap, on a 47 GB machine, so no other large job may run beside it.
 export TMN_ROUTE_THREADS ?= 8
 export PRE_DETAIL_ROUTE_TCL = $(TMN_FLOW)/route_threads.tcl
