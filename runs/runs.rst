@@ -198,3 +198,13 @@ are beside this table.
      - not routed
      -
      - ``019-tree-trials.rst``
+   * - 020
+     - f9fdff7 (frozen)
+     - run 019's tree C from global route through the repair on its parasitics into detailed routing (commits 1440504, 9d84a9e); stopped in the route's second iteration
+     - -64.0 after the repair at global route
+     - -484 after the repair at global route
+     - 1,451 endpoints failing on global-route parasitics
+     - none
+     - 61,166 router violations after the first iteration, 46,878 at 30% of the second; stopped
+     -
+     - ``020-built-tree-routed.rst``
