@@ -35,7 +35,7 @@ place: synth
 # and every other hold check ahead of global routing with both corners (flow/tmn/hold.tcl).
 cts: place
 	$(TMN_ORFS) CORNERS=slow cts
-	$(call TMN_DB_STAGE,4_cts,hold,flow/tmn/hold_cfg.tcl=fast flow/tmn/hold_cfg.tcl=slow,)
+	$(call TMN_DB_STAGE,4_cts,hold,flow/tmn/hold_cfg.tcl=fast flow/tmn/hold_cfg.tcl=slow,flow/tmn/hold_scope.tcl)
 
 # Global route, then the project's repair and clock corrections on its parasitics
 # (flow/tmn/grt_repair.tcl), then detailed route.

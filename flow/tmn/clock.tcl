@@ -69,6 +69,10 @@ tmn_report_tree "with the memories hung"
 # functional mode, which leaves its buffer tree out of the slew repair (run 011: 1.0 ns at the SE
 # pins). It is released for the slew repair and held again for setup, where its 380 ps input
 # budget against one core cycle would bind at every SE pin (run 011's tree: -472 ps at FF).
+# Write-mask buffer trees (flow/tmn/mask_tree.tcl), for a placement made before the resize step
+# built them: run 013's carries the repeater chains. On trees already built it changes nothing.
+source $::env(TMN_FLOW)/mask_tree.tcl
+tmn_mask_trees
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]

@@ -23,12 +23,7 @@ tmn_hold_outside_cfg {
   report_worst_slack -min
   repair_timing_helper -hold
 }
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+tmn_hold_legalize
 puts "After the hold repair, with the checks at clk_cfg registers back:"
 report_worst_slack -min
 report_worst_slack -max

@@ -10,6 +10,7 @@
 # cannot see setup at SS, but the paths into clk_cfg registers have a clk_cfg period or a
 # two-cycle path of clk_core to meet it in; the slow corner's session sees setup at SS.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TMN_FLOW)/hold_scope.tcl
 set corner $::env(CORNERS)
 load_design $::env(TMN_STAGE_INPUT).odb 4_cts.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -24,12 +25,7 @@ report_worst_slack -min
 report_worst_slack -max
 repair_timing_helper -hold
 
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+tmn_hold_legalize
 puts "Hold at clk_cfg registers, $corner corner, after repair:"
 report_worst_slack -min
 report_worst_slack -max

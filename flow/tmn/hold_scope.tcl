@@ -17,3 +17,13 @@ proc tmn_hold_outside_cfg {script} {
   read_sdc $::env(TMN_SDC_PATHS)
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# New hold buffers legalized, then the placement parasitics that the report after the repair reads
+proc tmn_hold_legalize {} {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}

@@ -2,14 +2,7 @@
 # writes the port figures (TMN_FIGURES) that the timing model of that corner is held to
 set here [file dirname [info script]]
 source $here/port_timing.tcl
-suppress_msg 1212
-
-foreach lib $::env(TMN_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(TMN_NETLIST)
-link_design tmn_top
-read_spef $::env(TMN_SPEF)
+source $here/read_view.tcl
 
 # Parasitics
 # Every driver with a load must be annotated. Unread inputs and the tree's dummy loads have no

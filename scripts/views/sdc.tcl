@@ -2,14 +2,7 @@
 # SDC files (TMN_SDC) are read and written again as one plain SDC, with the helper's port
 # references resolved on the routed tree, and the slack they give goes beside it. With
 # TMN_SDC_FIGURES, that plain SDC is read back and must give the same slack.
-suppress_msg 1212
-
-foreach lib $::env(TMN_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(TMN_NETLIST)
-link_design tmn_top
-read_spef $::env(TMN_SPEF)
+source [file join [file dirname [info script]] read_view.tcl]
 
 set ::clock_tree_built 1
 foreach sdc $::env(TMN_SDC) {

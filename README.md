@@ -28,8 +28,9 @@ build (commit 1440504, run 019): the tree builder balances every gated branch, `
 included, and on run 013's placement the register skew on global-route parasitics is 120 ps at
 SS and 106 ps at FF (run 015: 189.5 and 174.5 ps after routing), with 4,153 hold buffers ahead of
 global routing against 6,295. Hold at the `clk_cfg` registers is repaired with one corner loaded
-at a time, and the timing ECO is now a stage of `make final`. Run 020 takes that tree through
-detailed routing and the ECO (`runs/020-built-tree-routed.rst`); it has no sign-off run yet.
+at a time, and the timing ECO is now a stage of `make final`, not yet run to its end. Run 020
+took that tree into detailed routing and was stopped in its second iteration
+(`runs/020-built-tree-routed.rst`); the built tree has no routed or signed-off figures yet.
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
@@ -93,44 +94,44 @@ net's driver instead of from every pin of the ungated clock net (453 s to 4 s st
 alone take about 19 minutes, so the aim needs a faster synthesis, and any change of its settings
 would change the netlist that every layout run starts from.
 
-What is open, with the cause found so far (details in `runs/015-repair-at-global-route.rst`,
-`runs/017-eco-on-run-015.rst` and `runs/013-make-signoff-one-piece.rst`; every open item is in
-`signoff/pending` with its figure; the worst paths of each mode and corner of run 015 are in
-`runs/015-excerpts/paths.txt`):
+What is open, with the cause found so far (every open item of the last sign-off is in
+`signoff/pending` with its figure; details in the run records):
 
-- Hold, -115.6 ps at FF (802 endpoints) on run 015, on the copy from the staged set into the
-  active set. The capture clock passes `clkbuf_split_46`, a copy made by the tree step's leaf
-  split, whose stage takes 170 ps at FF against 33 ps for the launch side's leaf stage: each
-  copy hung on its leaf buffer's own input net, so the active set's
-  `clknet_3_3__leaf_u_regs.active_clk` drives 20 BUFx24 inputs (120.9 fF) from one BUFx24. The
-  hold step ahead of global routing works on placement parasitics, which do not show that
-  delay. The timing ECO repairs it on the routed parasitics (run 017: met in its scope with 4,938
-  buffers), but its route has not converged (below). A leaf split that hangs each copy on the
-  least loaded nearby net of its branch was tried to the end of the tree step (run 018,
-  `runs/018-leaf-split-trial.rst`): on placement parasitics it moved load between the nets above
-  the leaves without lowering the worst slew, and was not kept. The 380 ps of slew that the
-  routed parasitics show at the copies' inputs on that net are not seen on placement parasitics
-  (about 100 ps there), so the split is judged by global-route parasitics next.
-- Setup, -4.1 ps at SS on run 015 (2 endpoints): what the threshold-voltage pass left, with no
-  faster flavour on those paths.
-- Electrical: 38 pins over the slew limit at SS on run 015 (run 013: 1,180), the worst 433 ps at
-  `_162015_/C`, and 401 ps at FF at the input of `clkbuf_split_55` on the overloaded clock net.
-- Clocks on run 015: port registers up to 59.1 ps after the register mean (3 of 307 over 47 ps),
-  and 82.6 ps of clock slew at TT at 21 pins. Run 015 had no clock correction after the tree
-  step; the global-route stage (commit 65f1ce7) and the ECO make them, neither yet routed to the
-  end.
-- The timing ECO's route (run 017): with the extraction in an OpenROAD session of its own it starts well, but
-  the count fell only 2 to 6% an iteration after the fourth, 583 shorts on M2 staying, and it was
-  stopped at 737 after the tenth. The cause is not found; the first suspect is the kept wires,
-  whose nets lose their guides, over the pins of the cells that the ECO added or moved. Its
-  repaired database is kept for a restart from the global route.
+- Hold, -115.6 ps at FF on run 015, behind a clock net overloaded by the copies of the old tree
+  step's leaf split. The built tree has no split (run 019), and needed 4,153 hold buffers ahead
+  of global routing against 6,295, but on its global-route parasitics hold still failed at 1,451
+  endpoints, which the ECO must mend after routing. Of the 973 endpoints below zero ahead of
+  that hold repair, 482 were scan inputs, where a chain crosses between leaves, and 491 data
+  inputs, the worst at the input-port registers, whose minimum input delay of 0 is counted from
+  the register mean (73 to 77 ps short at the pixel and `cfg_phase` registers).
+- Setup, -4.1 ps at SS on run 015, on a histogram write-mask chain of 25 repeaters. The flow now
+  puts buffer trees on those nets at placement and again at the tree step (run 013's placement:
+  the mask endpoints from -26.0 to +586 ps); on run 020, which was made before the tree step's
+  call, setup after the repair at global route was -64.0 ps. 184 chains of six or more repeaters
+  stood on timed paths of run 015, 20 of them on the mask nets (`scripts/repeater_chains.tcl`).
+- Clocks: on run 015 three port registers were over 47 ps from the mean and the clock slew was
+  82.6 ps at TT. The built tree keeps every port register within 40 ps on global-route
+  parasitics, but its clock slew at register pins is 75 ps at SS there, from the bin stores'
+  branch, whose upper nets drive up to 15 BUFx24 leaf buffers over up to 95 um. Leaf buffers of
+  BUFx8 (tree E) gave 71 ps on a first trial; tree E is being judged further (run 021).
+- Electrical: 38 pins over the slew limit at SS on run 015 (20 at TT, 18 at FF), the worst at FF
+  on the overloaded clock net that the built tree no longer has.
+- The timing ECO in `make final`: with every guide kept and the nets beside changed cells
+  unrouted too, its route has not yet run; its first step (hold at `clk_cfg` registers with the
+  fast corner alone) ran on run 015's router output.
+- Detailed routing peaks at about 48 GB whatever its thread count, on a 47 GB machine with swap,
+  and takes about 2.5 hours at 8 threads; so a whole `make signoff` of the current flow, ECO
+  included, has not yet run in one piece.
 
 Findings on the flow. With both corners loaded, OpenSTA gives the generated `clk_cfg` the slow
 corner's latency up to its gate at the fast corner as well (432 ps at a `clk_cfg` register
 against 287 ps with the fast corner alone, run 011's tree). Run 011's hold repair therefore put
 buffers on the register read paths, which sign-off, one corner at a time, saw as a 390 ps setup
-miss. The flow now repairs setup at the tree with the slow corner alone and hold with both
-corners, leaving the checks at `clk_cfg` registers out of the repair (`flow/tmn/hold.tcl`).
+miss. The flow now repairs setup at the tree with the slow corner alone, hold at the `clk_cfg`
+registers with one corner loaded at a time (`flow/tmn/hold_cfg.tcl`, `flow/tmn/eco_cfg.tcl`)
+and every other hold check with both corners (`flow/tmn/hold.tcl`). The same generated clock hid
+the `clk_cfg` branch from the tree builder's latency balancer (CTS-0179 at each of its
+registers), which left it 310 ps late; it is taken out while the tree is built.
 On a routed database the resizer's own threshold-voltage swap stops the session (signal 11 in
 the global router's `addDirtyNet`, from `swapMaster`), so the pass swaps with `replace_cell`.
 Clock nets made by the project's scripts after a global route stop the resizer with EST-0104
