@@ -197,7 +197,7 @@ the tree is a BUFx24 in LVT, which keeps the stage delay of the upper levels low
 against their long wires.
 
 We judged three trees on run 013's placement, each on global-route parasitics after the hold
-step (run 019). Arrivals are at the register clock pins, skew is their spread, and clock slew is
+step (runs 019 and 021). Arrivals are at the register clock pins, skew is their spread, and clock slew is
 the worst at a register clock pin at SS.
 
 .. list-table::
@@ -223,19 +223,21 @@ the worst at a register clock pin at SS.
      - 106 ps (253 to 359 ps)
      - 75 ps
      - 4,153
-   * - clusters chosen by the builder, BUFx8 at the leaves
-     - 111 ps (471 to 582 ps, no hold step)
+   * - clusters chosen by the builder, BUFx8 at the leaves (run 021)
+     - 124 ps (472 to 596 ps)
      - not measured
-     - 71 ps
-     - not run
+     - 69 ps
+     - 5,935
 
 On placement parasitics the kept tree spreads the registers over 75 ps (389 to 464 ps), and the
 memories' buffers widen that to 87 ps. Global routing adds about 35 ps of skew, most of it in the
 bin stores' branch (100 ps wide against 50 on placement parasitics), whose upper nets drive up
 to 15 leaf buffers over 50 to 95 um and see 130 to 220 ps of slew at those inputs. The clock
 slew at the register pins is still over the target there. Smaller leaf buffers (BUFx8, 0.82 fF
-of input against 2.27 fF) lower it and add 60 ps of insertion delay; they are the next tree to
-route.
+of input against 2.27 fF) lowered it by only 6 ps and added 60 ps of insertion delay, which on
+5% derates cost 1,782 more hold buffers and put port registers up to 59 ps after the mean, so
+the tree keeps BUFx24 throughout. The leaf slew of the bin stores' branch is still to be
+mended, at the nets above its leaves.
 
 Port registers, whose budgets are counted from the register mean, may be at most 5%
 of the period (47 ps) from it at sign-off. The tree meets that as built (all 386

@@ -83,6 +83,6 @@ buffers (2,526 against 1,219). Hold on tree C's global-route parasitics, after t
 placement parasitics, still failed at 1,451 endpoints (worst -92.3 ps with both corners loaded),
 which the ECO must mend; tree A failed at 406.
 
-Tree C goes on to detailed routing (run 020). Not done: tree E through the hold step; FF skew of
-tree E; TT figures of any tree (sign-off's clock slew limit is at TT, taken here as about the SS
+Tree C goes on to detailed routing (run 020), and tree E through the hold step in run 021. Not
+done: FF skew of tree E; TT figures of any tree (sign-off's clock slew limit is at TT, taken here as about the SS
 figure, since clock wires dominate).

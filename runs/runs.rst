@@ -208,3 +208,13 @@ are beside this table.
      - 61,166 router violations after the first iteration, 46,878 at 30% of the second; stopped
      -
      - ``020-built-tree-routed.rst``
+   * - 021
+     - f9fdff7 (frozen)
+     - run 019's tree E (BUFx8 leaf buffers) through the tree step, the hold stages and global route, with the write-mask trees at the tree step (commit 9784217); not kept
+     - -20.0 after the tree; -308.9 at global route
+     - -26,737 at global route
+     - 5,935 hold buffers ahead of global routing; 581 endpoints failing on global-route parasitics
+     - none
+     - not routed
+     -
+     - ``021-tree-e-trial.rst``

@@ -87,7 +87,8 @@ CI aims at 20 minutes. Clean clones with an empty HOME, step times in min:s:
 | floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 |
 | whole run | 43:49 | 41:33 | 30:35 |
 
-At c5861bc the floorplan and placement stages after the first read only the slow corner's
+A clean clone of 9784217 with an empty HOME passed `.ci/run` in 29 min 40 s, beside a tree trial
+at eight threads. At c5861bc the floorplan and placement stages after the first read only the slow corner's
 Liberty (the same databases), and at 1440504 the scan stitch finds a flop's gate from its clock
 net's driver instead of from every pin of the ungated clock net (453 s to 4 s standalone). The
 1440504 run shared the machine with a detailed route at eight threads. Synthesis and `--early`
@@ -113,7 +114,8 @@ What is open, with the cause found so far (every open item of the last sign-off 
   82.6 ps at TT. The built tree keeps every port register within 40 ps on global-route
   parasitics, but its clock slew at register pins is 75 ps at SS there, from the bin stores'
   branch, whose upper nets drive up to 15 BUFx24 leaf buffers over up to 95 um. Leaf buffers of
-  BUFx8 (tree E) gave 71 ps on a first trial; tree E is being judged further (run 021).
+  BUFx8 (tree E, run 021) gave 69 ps, but 60 ps more insertion delay, 1,782 more hold buffers and
+  port registers up to 59 ps after the mean, so it was not kept.
 - Electrical: 38 pins over the slew limit at SS on run 015 (20 at TT, 18 at FF), the worst at FF
   on the overloaded clock net that the built tree no longer has.
 - The timing ECO in `make final`: with every guide kept and the nets beside changed cells
