@@ -48,4 +48,4 @@ The hold stage at ``clk_cfg`` registers read 5.9 ps at FF before its repair (3 b
 Tree E lowers the clock slew by only 6 ps and adds 60 ps of insertion delay, which on 5% derates
 costs hold at every path that does not share its leaves: 1,782 hold buffers more than tree C, and
 its port registers fall outside the 47 ps that sign-off allows. Tree C stays the flow's tree.
-The repair at global route was running when this record was written and its result is not given.
+The repair at global route was stopped before it ended, so its result is not given.
