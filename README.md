@@ -122,8 +122,8 @@ What is open, with the cause found so far (every open item of the last sign-off 
   unrouted too, its route has not yet run; its first step (hold at `clk_cfg` registers with the
   fast corner alone) ran on run 015's router output.
 - Detailed routing peaks at about 48 GB whatever its thread count, on a 47 GB machine with swap,
-  and takes about 2.5 hours at 8 threads; so a whole `make signoff` of the current flow, ECO
-  included, has not yet run in one piece.
+  and its first iteration alone took 1 h 16 min at 8 threads (run 020); a whole `make signoff`
+  of the current flow, ECO included, has not yet run in one piece.
 
 Findings on the flow. With both corners loaded, OpenSTA gives the generated `clk_cfg` the slow
 corner's latency up to its gate at the fast corner as well (432 ps at a `clk_cfg` register
