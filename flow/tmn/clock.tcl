@@ -65,14 +65,16 @@ read_sdc $::env(TMN_SDC_PATHS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 tmn_report_tree "with the memories hung"
-# Slew and capacitance first, then setup. scan_en is held at 0 by case analysis in the
-# functional mode, which leaves its buffer tree out of the slew repair (run 011: 1.0 ns at the SE
-# pins). It is released for the slew repair and held again for setup, where its 380 ps input
-# budget against one core cycle would bind at every SE pin (run 011's tree: -472 ps at FF).
+
 # Write-mask buffer trees (flow/tmn/mask_tree.tcl), for a placement made before the resize step
 # built them: run 013's carries the repeater chains. On trees already built it changes nothing.
 source $::env(TMN_FLOW)/mask_tree.tcl
 tmn_mask_trees
+
+# Slew and capacitance first, then setup. scan_en is held at 0 by case analysis in the
+# functional mode, which leaves its buffer tree out of the slew repair (run 011: 1.0 ns at the SE
+# pins). It is released for the slew repair and held again for setup, where its 380 ps input
+# budget against one core cycle would bind at every SE pin (run 011's tree: -472 ps at FF).
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]

@@ -3,6 +3,7 @@
 # given in flow/tmn/hold_cfg.tcl. The nets that the repair touches are left unrouted, and the
 # ECO's route lays them.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TMN_FLOW)/hold_scope.tcl
 source $::env(TMN_FLOW)/routed.tcl
 set corner $::env(CORNERS)
 set start $::env(RESULTS_DIR)/$::env(TMN_STAGE_INPUT)
@@ -11,8 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 tmn_routed_timing $start.odb $start.spef "$corner corner, before the repair at clk_cfg registers" 1
 
-unset_case_analysis [get_ports scan_en]
-set_false_path -hold -to [get_clocks clk_core]
+tmn_hold_at_cfg_only
 puts "Hold at clk_cfg registers, $corner corner:"
 report_worst_slack -min
 set before [tmn_eco_snapshot]

@@ -16,8 +16,7 @@ load_design $::env(TMN_STAGE_INPUT).odb 4_cts.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -hold -to [get_clocks clk_core]
+tmn_hold_at_cfg_only
 estimate_parasitics -placement
 
 puts "Hold at clk_cfg registers, $corner corner, before repair:"

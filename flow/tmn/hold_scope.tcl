@@ -18,6 +18,14 @@ proc tmn_hold_outside_cfg {script} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The opposite scope, for a session with one corner loaded (flow/tmn/hold_cfg.tcl,
+# flow/tmn/eco_cfg.tcl): only the hold checks at clk_cfg registers are left, with scan_en
+# released. Such a session writes no constraints, so the scope is not lifted.
+proc tmn_hold_at_cfg_only {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -hold -to [get_clocks clk_core]
+}
+
 # New hold buffers legalized, then the placement parasitics that the report after the repair reads
 proc tmn_hold_legalize {} {
   set_placement_padding -global \
