@@ -6,29 +6,10 @@ cd "$(dirname "$0")/../../.."
 here=tests/cases/memory_plan
 out=build/tests/memory_plan
 mkdir -p "$out"
+label=memory_plan
 passed=0
 failed=0
-
-# expect pass|fail [reason] command..., where a failure must print the reason
-expect() {
-    local want=$1
-    local reason=""
-    shift
-    if [ "$want" = fail ]; then
-        reason=$1
-        shift
-    fi
-    "$@" > "$out/last.log" 2>&1
-    local got=$?
-    if { [ "$want" = pass ] && [ "$got" -eq 0 ]; } \
-        || { [ "$want" = fail ] && [ "$got" -ne 0 ] && grep -qF -- "$reason" "$out/last.log"; }; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-        echo "memory_plan: expected $want ${reason:+($reason) }from: $*"
-        cat "$out/last.log"
-    fi
-}
+source tests/cases/expect.sh
 
 # the same netlist with one curve bank on the withdrawn shape
 sed 's/fakeram_256x64 \\u_lane1.u_knot.g_bank\[7\]/fakeram_256x128 \\u_lane1.u_knot.g_bank[7]/' "$here/good.v" > "$out/withdrawn.v"

@@ -5,21 +5,17 @@ cd "$(dirname "$0")/../../.."
 here=tests/cases/views_model
 out=build/tests/views_model
 mkdir -p "$out"
+label=views_model
 passed=0
 failed=0
+source tests/cases/expect.sh
+
+# check pass|fail name model figures [reason]
 check() {
-    local want=$1 name=$2 lib=$3 figures=$4 reason=${5:-}
-    TMN_LIB=$lib TMN_FIGURES=$figures TMN_TOLERANCE_PS=5 TMN_EARLY_TOLERANCE_PS=40 TMN_REPORT=$out/$name.rpt \
-        sta -no_init -no_splash -exit scripts/views/model_check.tcl > "$out/$name.log" 2>&1
-    local got=$?
-    if { [ "$want" = pass ] && [ "$got" -eq 0 ]; } \
-        || { [ "$want" = fail ] && [ "$got" -ne 0 ] && grep -qF -- "$reason" "$out/$name.log"; }; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-        echo "views_model: $name: expected $want${reason:+ ($reason)}"
-        cat "$out/$name.log"
-    fi
+    local want=$1 name=$2 lib=$3 figures=$4
+    shift 4
+    expect "$want" "$@" env TMN_LIB="$lib" TMN_FIGURES="$figures" TMN_TOLERANCE_PS=5 TMN_EARLY_TOLERANCE_PS=40 \
+        TMN_REPORT="$out/$name.rpt" sta -no_init -no_splash -exit scripts/views/model_check.tcl
 }
 
 # a setup 20 ps longer, a slow corner's clock-to-output, no hold arc, a port that the model lacks

@@ -161,7 +161,7 @@ clock step walks through inverters; the root tree holds none.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: the generated tables, the model tests, `signoff run --only lock,design,bench,coverage,mutants`, the withdrawn-shape test, and side by side the flow through global placement with its checks, the floorplan check, `signoff run --early` on the placed database and the memory plan |
+| `make ci` | the CI test command: the generated tables, the model tests, `signoff run --only lock,design,bench,coverage,mutants`, the withdrawn-shape test, the failure tests of the memory plan, the timing model's check and the chain script, and side by side the flow through global placement with its checks, the floorplan check, `signoff run --early` on the placed database and the memory plan |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the implementation flow by stage, in `build/tmn`; `cts` is the tree and the hold repair at the `clk_cfg` registers one corner at a time, `route` is global route with the hold repair ahead of it, the repair on its parasitics and detailed route, `eco` is the timing ECO on the routed database (hold at the `clk_cfg` registers one corner at a time, then slew, setup and hold with both corners, the route of the changed nets and threshold-voltage swaps), and `final` adds fill, the final report and the GDS |
