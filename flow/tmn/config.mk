@@ -130,9 +130,10 @@ export CAP_MARGIN ?= 20
 export TNS_END_PERCENT ?= 30
 export TMN_CTS_ITERATIONS ?= 600
 export SETUP_SLACK_MARGIN ?= 0
-# Hold buffers that the repair after global routing may add, at most, in percent of the
-# instances (flow/tmn/grt_repair.tcl): 1.5% is about 2,300 on run 022's tree
-export TMN_HOLD_BUFFER_PERCENT ?= 1.5
+# Hold buffers that each of the two hold repairs after global routing (to zero slack, then to the
+# margin) may add, at most, in percent of the instances (flow/tmn/grt_repair.tcl): 2% is about
+# 3,200 on run 022's tree, where one repair to the margin spent 1.5% (2,427) in its first pass
+export TMN_HOLD_BUFFER_PERCENT ?= 2
 
 # Routing
 # The checks at clk_cfg registers are repaired for hold one corner at a time after the tree

@@ -71,18 +71,29 @@ tmn_grt_reroute congestion_post_repair_design.rpt
 
 tmn_grt_setup congestion_post_repair_timing.rpt
 
-# The hold repair is bounded by the buffers it may add: on run 022's tree its total slack stopped
-# moving after about 2,050 buffers, and the next 600 changed it by 13 ps (-max_iterations does not
-# bound the hold repair: that run went past 2,000 iterations at a bound of 1,500).
-# The resizer ends a repair that reaches the bound with an error (RSZ-0060), the buffers it added
-# staying in; any other error stops the stage.
-tmn_hold_outside_cfg {
-  if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TMN_HOLD_BUFFER_PERCENT)} message]} {
+# Hold is repaired in two calls: to zero slack first, then to the margin. The resizer goes over
+# every endpoint within the margin once per pass, worst first, and adds at most one buffer per
+# driver of its path at each visit. On run 022's tree 3,784 endpoints were within the 10 ps
+# margin, so one call spent its whole bound of 2,427 buffers in its first pass: the misses got one
+# buffer each (scan_in[6] into its chain's first flop stayed at -99.3 ps after one), and from about
+# 2,030 buffers on the total slack did not move, as buffers at endpoints between 0 and 10 ps would
+# leave it. With the misses taken alone first, their later passes come round while the bound
+# lasts. Each call is bounded by the buffers it may add (-max_iterations does not bound the hold
+# repair); the resizer ends a call that reaches its bound with an error (RSZ-0060), the buffers it
+# added staying in, and any other error stops the stage.
+proc tmn_grt_hold {margin} {
+  set bound $::env(TMN_HOLD_BUFFER_PERCENT)
+  if {[catch {repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $margin \
+      -max_buffer_percent $bound -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
-    puts "Hold repair stopped at its bound of $::env(TMN_HOLD_BUFFER_PERCENT)% of the instances: $message"
+    puts "Hold repair to $margin ps stopped at its bound of $bound% of the instances: $message"
   }
+}
+tmn_hold_outside_cfg {
+  tmn_grt_hold 0
+  tmn_grt_hold $::env(HOLD_SLACK_MARGIN)
 }
 tmn_grt_reroute congestion_post_repair_hold.rpt
 
