@@ -274,7 +274,10 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
      - high
      - The ECO is a stage of ``make final``; every net keeps its guides, and the
        nets on cells beside a changed cell are laid again too.
-     - run 020
+     - run 023: its main step ran for the first time, on routed parasitics:
+       757 changed cells (run 017: 4,938 hold buffers) took setup from
+       -25.3 to +0.09 ps and hold in its scope to its margin; 2,715 nets
+       routed again
    * - R22
      - The worst setup path of run 015 was 25 repeaters in series on a
        histogram write-mask net: the placement's slew repair judged each
@@ -318,13 +321,16 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
      - high
      - Hold is repaired in the repair stage after global routing, on its
        parasitics, after slew and setup (``flow/tmn/grt_repair.tcl``); the
-       hook ahead of global routing is gone. The repair there is bounded at
-       1.5% of the instances in added buffers, and setup is repaired again
-       after it.
-     - run 022: the repair stops gaining after about 2,050 buffers, hold not
-       met within the margin at its bound (2,427 buffers); its buffers on
-       ``rst_n``'s tree left 118 endpoints short of setup at SS (-108.0 ps),
-       which the setup repair after it is to mend. Not yet routed
+       hook ahead of global routing is gone. The repair there runs to zero
+       slack first and then to the margin, each call bounded at 2% of the
+       instances in added buffers, and setup is repaired again after it.
+     - run 022: one call to the margin spent its bound of 2,427 buffers in
+       its first pass over 3,784 endpoints, one buffer a miss, and hold was
+       not met; its buffers on ``rst_n``'s tree left 118 endpoints short of
+       setup at SS (-108.0 ps). Run 023: the call to zero converged with
+       2,092 buffers and the call to the margin with 3,250; one endpoint
+       below zero in the repair's scope at FF (-0.8 ps), setup -17.7 ps at SS
+       on ``rst_n``'s tree after the second setup repair
 
 The same readings found these parts of the plan sound: the 32-cycle stage sum,
 the curve and histogram capacity per lane, one bank read per pixel per lane, the

@@ -1,0 +1,116 @@
+Tree F routed, with hold repaired to zero first at global route
+===============================================================
+
+Run 023 takes run 022's tree F (run 013's placement, frozen RTL f9fdff7, the tree step with a
+fanout limit of 8 and the hold stage at ``clk_cfg`` registers, commit a7e9176) from its global
+route through the repair stage on global-route parasitics again, with the hold repair split in
+two calls (commit ae3c883), and on into detailed routing, the timing ECO, fill and the final
+report. The stages ran one by one from scratch scripts with the flow's own scripts and
+settings, 8 threads for the repair stage and 12 for the rest.
+
+Cause
+-----
+
+In run 022 the hold repair at global route stopped at its bound of 2,427 buffers with its worst
+endpoint, ``scan_in[6]`` into its chain's first flop, at -99.3 ps throughout. The resizer's hold
+repair goes over every endpoint within its margin once per pass, worst first, and at each visit
+adds at most one buffer per driver on that endpoint's worst path. With a 10 ps margin 3,784
+endpoints were in its list, so the whole bound went in the first pass: each miss got one buffer
+and no second pass came. From about 2,030 buffers on the total slack did not move, which is what
+buffers at endpoints between 0 and 10 ps give. The stage now repairs hold to zero slack first,
+so that the misses get their later passes, and then to the margin, each call bounded at 2% of
+the instances (``TMN_HOLD_BUFFER_PERCENT``).
+
+Repair at global route
+----------------------
+
+Same input as run 022's seventh run of the stage (``5_1_grt_pre_repair.odb``), so the slew and
+first setup repairs repeat it exactly (618 buffers in 312 nets, 91 cells resized; setup +0.156
+ps with both corners loaded). Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - endpoints in its list
+     - buffers
+     - result
+   * - hold to 0 ps
+     - 1,347
+     - 2,092
+     - worst +0.002 ps, converged
+   * - hold to 10 ps
+     - 3,383
+     - 3,250
+     - worst +10.001 ps, converged
+   * - setup again
+     - 143 (worst -114.3 ps, both corners)
+     - 7 buffers, 62 cells resized
+     - -31.4 ps with both corners, at ``u_regs.cfg_irq`` (a ``clk_cfg`` capture that OpenSTA
+       reads pessimistic with both loaded)
+
+Neither hold call reached its bound. The stage took 42 minutes at 8 threads.
+
+Read afterwards on the same parasitics, one corner loaded at a time (scratch probes):
+
+- setup at SS, the slow corner alone: -17.7 ps, 4 endpoints, TNS -63 ps, all on ``rst_n`` into
+  synchronous-reset registers (``u_lane1.u_knot.channel_active[0]`` worst): the input budget
+  of 380 ps from the register mean, a capture register clocked 64 ps before the mean, and
+  ``rst_n``'s wire-repeater tree across the strip (two stages of 108 and 95 ps); two hold
+  buffers on the trunk of that tree (34 ps) serve a near register's hold check (below);
+- hold at FF, the fast corner alone, in the repair's scope (``clk_cfg`` checks left to the
+  one-corner steps, ``scan_en`` released): one endpoint below zero, ``rst_n`` into a register
+  at -0.8 ps (run 022's seventh run: 242, worst -86.3 ps at ``scan_in[6]``).
+
+Setup at -17.7 ps is outside the 10 ps at which detailed routing is to start; the route was
+started all the same, since the four endpoints are one port's input budget against its tree,
+which the ECO after routing is there to mend, and everything else was met.
+
+Detailed routing
+----------------
+
+The router (``do-5_2_route``, 12 threads) took 1 h 48 min 48 s and ended with no violation after
+its eighth iteration: 61,943 violations after the first (25,055 of them end-of-line keep-outs
+and 12,094 shorts, most on M2), 10,240 after the second, 7,893, 435, 57, 19, 19 and then 0.
+1,101,543 um of wire and 1,753,561 vias (global route: 1,356,193 um). Its peak resident memory
+was 48.9 GB with swap in use (19 to 20 GB of it); the first iteration alone took 29 minutes and
+the second 36, while it swapped. The router's summary is excerpted in
+``023-excerpts/routing.txt``.
+
+Timing ECO
+----------
+
+The ECO stage (``flow/tmn/eco_cfg.tcl`` at the fast corner, then at the slow corner, then
+``flow/tmn/eco.tcl`` with both; the first time its main step ran) on the router's output, with
+the parasitics extracted from the routed wires in a session of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - before
+     - repair
+   * - hold at ``clk_cfg`` registers, fast corner alone
+     - worst hold -33.7 ps over every check; 9 endpoints within the 10 ps margin in the scope
+     - 13 buffers; +10.0 ps in the scope
+   * - the same, slow corner alone
+     - setup -25.3 ps, TNS -101 ps (the register read decode into ``s_axil_rdata[1]``, a
+       ``clk_cfg`` path of 1.85 ns); hold +19.6 ps
+     - nothing to repair
+   * - slew and capacitance, both corners (``scan_en`` released)
+     - 42 slew violations (worst 328.9 ps at SS against 320)
+     - 40 buffers
+   * - setup, both corners
+     - -25.3 ps, 15 endpoints, TNS -117 ps
+     - 7 cells resized, 3 pin swaps; +0.09 ps
+   * - hold outside the ``clk_cfg`` scope, both corners
+     - 632 endpoints within the margin, worst -5.7 ps, TNS -86 ps
+     - 697 buffers; +10.0 ps
+
+So the routed layout took 757 changed cells (750 new buffers: 13, 40 and 697; 7 resized), where
+run 017's ECO on run 015 took 4,938 hold buffers. The wires of the nets on the changed cells and
+on the cells beside them were removed (7 nets in the first step; 1,949 in the main step, on 744
+changed cells and 506 beside them), and with the new nets 2,715 nets were routed again, along a
+global route of the whole design.
+
+(route and sign-off to be completed)

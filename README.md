@@ -24,25 +24,20 @@ clock's port skew and slew over their limits; its routing, DRC and LVS failures 
 extraction fault that is mended (f130455), and those three checks pass on its router output
 through the mended pass. The last `make signoff` in one piece is run 013's (a2d804e, SIGNOFF
 OPEN). Since then the clock tree is built to its limits instead of being corrected after the
-build (commit 1440504, run 019), and since a7e9176 with at most 8 cluster buffers on each
-unbuffered net above the leaves (run 022, tree F): on run 013's placement and global-route
-parasitics the register skew is 96 ps at SS and 83 ps at FF (run 015: 189.5 and 174.5 ps after
-routing), and 1,389 hold endpoints fail before any hold repair, against 2,456 for the tree
-without the limit. Hold is now repaired on global-route parasitics after the slew and setup
-repairs (it was repaired ahead of global routing on placement parasitics, which global routing
-then undid at 2,401 endpoints), with the checks that start or end at `clk_cfg` registers
-repaired one corner at a time; setup after the slew and setup repairs at global route is
-+0.2 ps (run 020: -64.0 ps), the write-mask buffer trees having gone in at the tree step, but
-the hold repair's buffers on `rst_n`'s tree then left 118 endpoints short of setup at SS
-(-108.0 ps), so that stage now repairs setup again after hold: on the same layout setup is then
--17.7 ps at SS (4 endpoints, the slow corner alone), and hold, at the repair's bound of 2,427
-buffers, is 5.31 ns of total slack short of its 10 ps margin. That layout was not routed. The
-timing ECO is a stage of `make final`, not yet run to its end. The built tree has no routed or
-signed-off figures yet (`runs/022-tree-fanout-and-hold-at-global-route.rst`).
+build (commit 1440504, run 019), since a7e9176 with at most 8 cluster buffers on each
+unbuffered net above the leaves (run 022, tree F: register skew 96 ps at SS and 83 ps at FF on
+global-route parasitics, against 189.5 and 174.5 ps on run 015 after routing), and hold is
+repaired on global-route parasitics, to zero slack and then to its margin (commit ae3c883).
+Run 023 took tree F through that repair (5,342 hold buffers, setup -17.7 ps at SS on `rst_n`'s
+tree), a detailed route with no violation after eight iterations (1 h 49 min at 12 threads)
+and, for the first time, the timing ECO's main step on the routed parasitics: 757 changed cells
+took setup from -25.3 ps to +0.09 ps and hold in the repair's scope from -5.7 ps to its 10 ps
+margin, and the ECO's own route of 2,715 nets was still running when these figures were written;
+the layout has no GDS or sign-off figures yet (`runs/023-tree-f-routed.rst`).
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
-|---|---|---|---|---|---|
+|---|---|---|---|
 | pixel latency, fixed | at most 32 cycles, same for every pair | 32, spread 0 | bench, all runs, commit f9fdff7 |
 | throughput | 2 pixels a cycle, 1.99 Gpixel/s | 2.0 pixels a cycle, 2.12 Gpixel/s at 943 ps | bench `workload` and `bins`, commit f9fdff7 |
 | curve rewrite after `eof` | within the 8,192-cycle gap (plan: 7,000) | 4,391 cycles to the done interrupt | bench, commit f9fdff7 |
@@ -87,44 +82,43 @@ comparison with the block's own timing passed (doc/integration.rst, Hand-off). T
 
 CI aims at 20 minutes. Clean clones with an empty HOME, step times in min:s:
 
-| step | 91da8bf | c5861bc | 1440504 | a7e9176 | ad4f1ab |
-|---|---|---|---|---|---|
-| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 | 8:24 | 6:25 |
-| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 | 13:55 | 9:06 |
-| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 | 11:37 | 7:45 |
-| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 | 5:02 | 3:34 |
-| whole run | 43:49 | 41:33 | 30:35 | 30:34 | 20:26 |
+| step | 91da8bf | c5861bc | 1440504 | a7e9176 | ad4f1ab | ae3c883 |
+|---|---|---|---|---|---|---|
+| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 | 8:24 | 6:25 | 5:21 |
+| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 | 13:55 | 9:06 | 7:26 |
+| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 | 11:37 | 7:45 | 6:06 |
+| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 | 5:02 | 3:34 | 3:04 |
+| whole run | 43:49 | 41:33 | 30:35 | 30:34 | 20:26 | 16:36 |
 
 A clean clone of 9784217 with an empty HOME passed `.ci/run` in 29 min 40 s, beside a tree trial
-at eight threads, one of a7e9176 in 30 min 34 s, beside two runs at four threads each, and one
-of ad4f1ab in 20 min 26 s, beside one run at eight threads (for these two the flow-half steps
+at eight threads, one of a7e9176 in 30 min 34 s, beside two runs at four threads each, one of
+ad4f1ab in 20 min 26 s, beside one run at eight threads, and one of ae3c883 in 16 min 36 s,
+beside the timing ECO's repair steps at twelve threads (for the last three the flow-half steps
 are sums of the tools' own elapsed times, the checks' time the rest of the half). The same
 commands took a third less time with less beside them, synthesis alone 9:06 against 13:55, so
 the times in this table measure the machine's load as much as CI's own work. At c5861bc the floorplan and placement stages after the first read only the slow corner's
 Liberty (the same databases), and at 1440504 the scan stitch finds a flop's gate from its clock
 net's driver instead of from every pin of the ungated clock net (453 s to 4 s standalone). The
 1440504 run shared the machine with a detailed route at eight threads. Synthesis is the longest
-step (9 to 14 minutes, ABC on one thread); a change of its settings would change the netlist that
+step (7 to 15 minutes, ABC on one thread); a change of its settings would change the netlist that
 every layout run starts from, so it is left as it is, and the 20-minute aim is met only on a
-machine with little else running (ad4f1ab: 20 min 26 s).
+machine with little else running (ae3c883: 16 min 36 s; ad4f1ab: 20 min 26 s).
 
 What is open, with the cause found so far (every open item of the last sign-off is in
 `signoff/pending` with its figure; details in the run records):
 
 - Hold, -115.6 ps at FF on run 015, behind a clock net overloaded by the copies of the old tree
   step's leaf split. The built tree has no split, and tree F (run 022) fails hold at 1,389
-  endpoints on global-route parasitics before any hold repair. The repair on those parasitics,
-  with the checks that involve `clk_cfg` left out, stops gaining after about 1,400 iterations
-  (the endpoints it leaves are not yet listed). Its worst endpoint throughout is a port path:
-  the minimum input delay of 0 is counted from a register at the mean, so the 5% early and late
-  derates on about 450 ps of clock and the capture register's own lateness put `scan_in[6]` to
-  its chain's first flop 124.3 ps short, and the repair left it at -99.3 ps. Of the 234 paths
-  below -20 ps before the repair, 82 came from ports, 144 were scan and data inputs within
-  `clk_core` and 8 started at `clk_cfg` registers. At its bound (2,427 buffers) hold is not met
-  within the margin, and its buffers on `rst_n`'s tree broke setup there (above). The port hold
-  budgets (minimum input delay 0 from the mean, against derated clocks) are the next thing to
-  settle with the chip's interface; whether they are why the repair stops gaining is not yet
-  shown.
+  endpoints on global-route parasitics before any hold repair. The repair on those parasitics
+  (the checks that involve `clk_cfg` left to the one-corner steps) now runs to zero slack first
+  and then to its 10 ps margin: on run 023 the first converged with 2,092 buffers and the second
+  with 3,250, leaving one endpoint below zero in its scope at FF (-0.8 ps, `rst_n`). In run 022 a
+  single call to the margin had spent its bound of 2,427 buffers in its first pass over 3,784
+  endpoints, one buffer a miss, which left `scan_in[6]` to its chain's first flop at -99.3 ps.
+  5,342 hold buffers at global route are fewer than run 015's 6,295 ahead of global routing,
+  after which run 017's ECO on that layout needed 4,938 more, but not few; 3,250 of them are
+  for the margin. The port hold budgets (minimum input delay 0 from the register mean, with
+  the 5% derates on both clocks, which no common path credits) stand as specified.
 - Setup, -4.1 ps at SS on run 015, on a histogram write-mask chain of 25 repeaters. The flow puts
   buffer trees on those nets at placement and again at the tree step; on run 022's global route
   setup was +0.2 ps after the repair (run 020, made before the tree step's call: -64.0 ps). 184
