@@ -113,4 +113,21 @@ on the cells beside them were removed (7 nets in the first step; 1,949 in the ma
 changed cells and 506 beside them), and with the new nets 2,715 nets were routed again, along a
 global route of the whole design.
 
-(route and sign-off to be completed)
+The ECO's route did not finish. Its first iteration ended with 6,887 violations, the second
+with 526 and the third with 292, and then the router stopped the stage (``DRT-0206
+checkConnectivity error``): three nets each had a pin that no wire reached (``net9053``,
+``net4209`` and ``_087307_``, 125, 8 and 83 guides). All three kept their wires through the ECO
+(none was on a changed cell or beside one in its row), and each has two pins: they drive the
+inputs of two AND2x4 gates, ``_240764_`` (from a setup buffer and a hold buffer) and
+``_240791_``, the gate before ``u_regs.cfg_irq`` on ``rst_n``'s tree, where the setup repair
+had worked. The route ran 60 minutes at 12 threads, at 46 to 47 GB with up to 19 GB
+of swap, as the main route did; nothing was written.
+
+Two causes fit. (1) The ECO gives the router its guides from a new global route of the whole
+design, so a net that kept its wires gets guides that need not cover them; ``signoff help
+closing`` records that keeping wires while their guides change is what stalled run 017, and
+that keeping every guide of the first global route routed clean. The stage's own comment says
+every net keeps its guides, which is not what a new global route gives. (2) As with DRT-1231 in
+the same notes, a pin of an untouched net lost its access beside the new cells, and removing
+that net's wires too mends it. A retry from the repaired database with the wires of every net
+on the five cells of those nets removed as well (11 nets, scratch script) tests (2) alone.

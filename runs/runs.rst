@@ -230,11 +230,11 @@ are beside this table.
      - ``022-tree-fanout-and-hold-at-global-route.rst``
    * - 023
      - f9fdff7 (frozen)
-     - run 022's tree F from its global route through the repair on its parasitics with hold repaired to zero and then to the margin (commit ae3c883), detailed routing and the timing ECO
+     - run 022's tree F from its global route through the repair on its parasitics with hold repaired to zero and then to the margin (commit ae3c883), detailed routing and the timing ECO, whose route stopped
      - -17.7 after the repair at global route (slow corner alone); -25.3 routed (slow corner alone); +0.09 after the ECO's setup repair
      - -63 after the repair at global route; -101 routed
      - 2,092 buffers to zero and 3,250 to the 10 ps margin at global route, one endpoint at -0.8 ps left in scope; routed, 632 endpoints within the margin (worst -5.7 ps), 697 ECO buffers
      - none (1,356,193 um)
-     - 0 router violations after eight iterations
+     - 0 router violations after eight iterations; the ECO's route stopped with DRT-0206 after its third (292 violations)
      -
      - ``023-tree-f-routed.rst``
