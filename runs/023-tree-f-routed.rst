@@ -123,11 +123,13 @@ inputs of two AND2x4 gates, ``_240764_`` (from a setup buffer and a hold buffer)
 had worked. The route ran 60 minutes at 12 threads, at 46 to 47 GB with up to 19 GB
 of swap, as the main route did; nothing was written.
 
-Two causes fit. (1) The ECO gives the router its guides from a new global route of the whole
-design, so a net that kept its wires gets guides that need not cover them; ``signoff help
-closing`` records that keeping wires while their guides change is what stalled run 017, and
-that keeping every guide of the first global route routed clean. The stage's own comment says
-every net keeps its guides, which is not what a new global route gives. (2) As with DRT-1231 in
-the same notes, a pin of an untouched net lost its access beside the new cells, and removing
-that net's wires too mends it. A retry from the repaired database with the wires of every net
-on the five cells of those nets removed as well (11 nets, scratch script) tests (2) alone.
+Two causes were weighed. (1) The router is given new guides that need not cover the wires of
+nets that keep them; ``signoff help closing`` records that keeping wires while their guides
+change stalled run 017. The retry's log shows otherwise: the global route on the routed
+database routes only the nets without wires (36,031 um, every other net's wires standing as
+blockages), and the router counted guides for the three nets, so nets that keep their wires
+keep the guides that they had. (2) As with DRT-1231 in the same notes, a pin of an untouched
+net lost its access beside the new cells, and removing that net's wires too mends it. The
+ECO's own note on cells beside a changed cell counts only those that abut it in its row. A
+retry from the repaired database, with the wires of every net on the five cells of those three
+nets removed as well (11 nets, scratch script), tests (2).
