@@ -256,7 +256,12 @@ other check after global routing, on its parasitics, with both corners
 that second part ran ahead of global routing on placement parasitics, and global
 routing then widened the skew by about 35 ps: on run 019's tree its 4,153 buffers
 left 2,401 endpoints within the 10 ps margin on global-route parasitics, which took
-3,719 more (run 022). The timing ECO on the routed database repeats both parts. ``scan_en``, held at 0 in the functional mode, is released for the slew and
+3,719 more (run 022). After global routing the repair runs to zero slack first and
+then to the margin: the resizer visits every endpoint within its margin once per pass,
+and with the 10 ps margin in a single call its buffers ran out in the first pass with
+each miss given one buffer (run 022); in two calls tree F took 2,092 and 3,250
+buffers and left one endpoint below zero (run 023). The timing ECO on the routed
+database repeats both parts. ``scan_en``, held at 0 in the functional mode, is released for the slew and
 hold repairs, so that its buffer tree is repaired and the shift paths get hold repair.
 
 Scan
