@@ -278,7 +278,9 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        757 changed cells (run 017: 4,938 hold buffers) took setup from
        -25.3 to +0.09 ps and hold in its scope to its margin, but the route
        of 2,715 nets stopped after its third iteration (DRT-0206, three nets
-       that kept their wires each left with a pin unreached). Not met
+       that kept their wires each left with a pin unreached); a retry with
+       the nets of those nets' cells unrouted too routed clean. Not met:
+       the stage's own unrouting is still the narrower one
    * - R22
      - The worst setup path of run 015 was 25 repeaters in series on a
        histogram write-mask net: the placement's slew repair judged each

@@ -133,3 +133,11 @@ net lost its access beside the new cells, and removing that net's wires too mend
 ECO's own note on cells beside a changed cell counts only those that abut it in its row. A
 retry from the repaired database, with the wires of every net on the five cells of those three
 nets removed as well (11 nets, scratch script), tests (2).
+
+The retry (``TMN_ECO_START=repaired``, the same script from the repaired database, 12 threads)
+routed 2,726 nets: 6,902 violations after the first iteration, then 557, 324, 6, 4, 4 and 0
+after the seventh, in 51 min 39 s, peak 47.8 GB. Removing the wires of the nets on the cells of
+the three open nets mended the route, which supports cause (2): the ECO's set of cells beside a
+changed cell, those that abut it in its row, is too narrow. The retry is a scratch step, not
+yet the flow's; the stage's rule for the nets it unroutes is the change that follows from it.
+

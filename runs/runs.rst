@@ -235,6 +235,6 @@ are beside this table.
      - -63 after the repair at global route; -101 routed
      - 2,092 buffers to zero and 3,250 to the 10 ps margin at global route, one endpoint at -0.8 ps left in scope; routed, 632 endpoints within the margin (worst -5.7 ps), 697 ECO buffers
      - none (1,356,193 um)
-     - 0 router violations after eight iterations; the ECO's route stopped with DRT-0206 after its third (292 violations)
+     - 0 router violations after eight iterations; the ECO's route stopped with DRT-0206 after its third (292 violations), and its retry with 11 more nets unrouted ended with 0 after seven
      -
      - ``023-tree-f-routed.rst``

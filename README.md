@@ -33,8 +33,10 @@ tree), a detailed route with no violation after eight iterations (1 h 49 min at 
 and, for the first time, the timing ECO's main step on the routed parasitics: 757 changed cells
 took setup from -25.3 ps to +0.09 ps and hold in the repair's scope from -5.7 ps to its 10 ps
 margin, but the ECO's own route of 2,715 nets stopped after its third iteration (DRT-0206:
-three nets that had kept their wires each left a pin unreached), so the layout has no GDS or
-sign-off figures yet (`runs/023-tree-f-routed.rst`).
+three nets that had kept their wires each left a pin unreached). A retry from the repaired
+database with the wires of those nets' cells' 11 nets removed too (a scratch step) routed with
+no violation after seven iterations (52 min); the layout has no GDS or sign-off figures yet
+(`runs/023-tree-f-routed.rst`).
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
@@ -140,8 +142,9 @@ What is open, with the cause found so far (every open item of the last sign-off 
   after the third iteration, three nets that had kept their wires left with a pin unreached.
   The global route before it routes only the nets without wires (36,031 um on the retry), so
   the nets that keep their wires keep their guides; a pin of an untouched net losing its access
-  beside the new cells, as with DRT-1231, is the cause that fits, and a retry that removes those
-  three nets' wires and their cells' other nets too was run (run 023).
+  beside the new cells, as with DRT-1231, is the cause that fits: a retry that removed the wires
+  of every net on those three nets' cells too routed clean (run 023). The stage still counts as
+  beside a changed cell only the cells that abut it in its row.
 - Detailed routing peaks at about 48 GB whatever its thread count, on a 47 GB machine with swap,
   and its first iteration alone took 1 h 16 min at 8 threads (run 020); it is pinned at 12
   threads. A whole `make signoff` of the current flow, ECO included, has not yet run in one piece.
