@@ -279,8 +279,10 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        -25.3 to +0.09 ps and hold in its scope to its margin, but the route
        of 2,715 nets stopped after its third iteration (DRT-0206, three nets
        that kept their wires each left with a pin unreached); a retry with
-       the nets of those nets' cells unrouted too routed clean. Not met:
-       the stage's own unrouting is still the narrower one
+       the nets of those nets' cells unrouted too routed clean, with setup
+       then at -41.7 ps (a hold buffer on ``rst_n``'s tree whose net the
+       repair saw without parasitics). Not met: the stage's own unrouting
+       is still the narrower one, and it repairs setup before hold only
    * - R22
      - The worst setup path of run 015 was 25 repeaters in series on a
        histogram write-mask net: the placement's slew repair judged each

@@ -141,3 +141,18 @@ the three open nets mended the route, which supports cause (2): the ECO's set of
 changed cell, those that abut it in its row, is too narrow. The retry is a scratch step, not
 yet the flow's; the stage's rule for the nets it unroutes is the change that follows from it.
 
+After the retry's route, on parasitics extracted from its wires with both corners loaded (the
+stage's report), setup was -41.7 ps and TNS -831 ps, and the threshold-voltage pass (73 swaps in
+two rounds) took it to -22.4 ps, TNS -187 ps. The worst path runs from ``rst_n`` into
+``u_axil.reg_wr``, a ``clk_cfg`` capture that OpenSTA reads pessimistic with both corners
+loaded; the next, ``rst_n`` into ``u_lane1.u_knot.channel_active[0]`` on ``clk_core``, was
+-40.3 ps at SS. Both pass a BUFx2 that the ECO's hold repair put on the trunk of ``rst_n``'s
+tree (``hold9131``, 48 ps). The ECO's repairs ran with the routed parasitics read from SPEF, and
+the nets that they made had none (``EST-0027 no estimated parasitics``), so neither the setup
+repair (+0.09 ps) nor the hold repair's guard against setup loss saw that buffer's delay; and
+the stage repairs setup before hold only, where the stage after global routing repairs it again
+after hold. Worst hold with both corners loaded was -81.2 ps at FF into an AXI read-data
+register, a ``clk_cfg`` capture, which that reading also misjudges; the one-corner steps had
+left those checks at +10.0 ps at FF before the main step. Fill, the final report and the GDS
+were run after the stage; no sign-off run was made on them.
+

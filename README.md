@@ -35,8 +35,10 @@ took setup from -25.3 ps to +0.09 ps and hold in the repair's scope from -5.7 ps
 margin, but the ECO's own route of 2,715 nets stopped after its third iteration (DRT-0206:
 three nets that had kept their wires each left a pin unreached). A retry from the repaired
 database with the wires of those nets' cells' 11 nets removed too (a scratch step) routed with
-no violation after seven iterations (52 min); the layout has no GDS or sign-off figures yet
-(`runs/023-tree-f-routed.rst`).
+no violation after seven iterations (52 min), but on its extracted parasitics setup was -41.7 ps
+(-22.4 ps after the threshold-voltage pass), through a hold buffer that the ECO put on `rst_n`'s
+tree without seeing its delay, since the nets it makes have no parasitics until extraction. The
+layout has no sign-off figures yet (`runs/023-tree-f-routed.rst`).
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
