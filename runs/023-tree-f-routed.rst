@@ -120,7 +120,7 @@ checkConnectivity error``): three nets each had a pin that no wire reached (``ne
 (none was on a changed cell or beside one in its row), and each has two pins: they drive the
 inputs of two AND2x4 gates, ``_240764_`` (from a setup buffer and a hold buffer) and
 ``_240791_``, the gate before ``u_regs.cfg_irq`` on ``rst_n``'s tree, where the setup repair
-had worked. The route ran 60 minutes at 12 threads, at 46 to 47 GB with up to 19 GB
+had worked. The route ran about an hour at 12 threads, at 46 to 47 GB with up to 19 GB
 of swap, as the main route did; nothing was written.
 
 Two causes were weighed. (1) The router is given new guides that need not cover the wires of

@@ -140,13 +140,16 @@ What is open, with the cause found so far (every open item of the last sign-off 
 - Electrical: 38 pins over the slew limit at SS on run 015 (20 at TT, 18 at FF), the worst at FF
   on the overloaded clock net that the built tree no longer has.
 - The timing ECO in `make final`: its repair ran on run 023's routed parasitics (757 changed
-  cells, setup met and hold to its margin in its scope), but its route stopped with DRT-0206
+  cells; setup met and hold to its margin in its scope, as the repair saw them), but its route stopped with DRT-0206
   after the third iteration, three nets that had kept their wires left with a pin unreached.
   The global route before it routes only the nets without wires (36,031 um on the retry), so
   the nets that keep their wires keep their guides; a pin of an untouched net losing its access
   beside the new cells, as with DRT-1231, is the cause that fits: a retry that removed the wires
   of every net on those three nets' cells too routed clean (run 023). The stage still counts as
-  beside a changed cell only the cells that abut it in its row.
+  beside a changed cell only the cells that abut it in its row. After that route setup read
+  -41.7 ps on the extracted parasitics (-22.4 ps after the threshold-voltage pass), through a
+  hold buffer that the ECO put on `rst_n`'s tree: its repairs time the nets that they make with
+  no parasitics (EST-0027), and it repairs setup before hold only.
 - Detailed routing peaks at about 48 GB whatever its thread count, on a 47 GB machine with swap,
   and its first iteration alone took 1 h 16 min at 8 threads (run 020); it is pinned at 12
   threads. A whole `make signoff` of the current flow, ECO included, has not yet run in one piece.
