@@ -153,6 +153,9 @@ repair (+0.09 ps) nor the hold repair's guard against setup loss saw that buffer
 the stage repairs setup before hold only, where the stage after global routing repairs it again
 after hold. Worst hold with both corners loaded was -81.2 ps at FF into an AXI read-data
 register, a ``clk_cfg`` capture, which that reading also misjudges; the one-corner steps had
-left those checks at +10.0 ps at FF before the main step. Fill, the final report and the GDS
-were run after the stage; no sign-off run was made on them.
+left those checks at +10.0 ps at FF before the main step. Fill and the final report ran after
+the stage and wrote the final database (``6_final.odb``, with its netlist and parasitics). The
+GDS was not written: the scratch step's ``make finish`` found inputs newer than the synthesized
+netlist and began synthesis again, and was stopped before anything past synthesis's first step
+was overwritten.
 
