@@ -163,8 +163,7 @@ Sign-off
 --------
 
 ``signoff run --only slack,clocks,electrical`` (version 1.6d, 6 threads, its own extraction) on
-the final database, with the flow of ae3c883; the clocks check had not ended when this record
-was written, and no other check was run. Slack: 32 of 36 items passed, hold in the functional
+the final database, with the flow of ae3c883: SIGNOFF PARTIAL, no other check run. Slack: 32 of 36 items passed, hold in the functional
 mode at every corner among them. Setup at SS in the functional mode -23.0 ps, 7 of 45,211
 endpoints, 103 ps in all (``rst_n`` into ``u_lane1.u_knot.channel_active[0]``); hold in the
 shift mode -21.4 ps at SS (39 endpoints), -19.2 at TT (49) and -19.0 at FF (49), on AXI inputs
@@ -172,5 +171,8 @@ into their registers (``s_axil_wstrb[1]`` into ``u_axil.reg_wr_strb[1]``, ``s_ax
 into ``u_axil.reg_rd_addr[5]``). Electrical: 11 of 13 items passed; one pin over the 320 ps
 slew limit at SS in each mode (``u_axil.reg_wr_data[5]`` scan input, 321.1 ps). Against run
 015's sign-off (setup -4.1 ps, hold -115.6 ps at FF over 802 endpoints, 38 pins over the slew
-limit) the built tree and the repairs at global route leave functional hold met.
+limit) the built tree and the repairs at global route leave functional hold met. Clocks: 9 of
+13 items passed; port registers up to 53.7 ps after the mean at SS (``u_regs.overrun_flag``, 39
+of 307 over 47 ps) and 50.2 ps at TT (17 over); clock slew at TT 133.7 ps at one of 21,435
+pins (``u_regs.win_cfg[1246]``, on the active set), every other pin within 60 ps.
 

@@ -38,10 +38,12 @@ database with the wires of those nets' cells' 11 nets removed too (a scratch ste
 no violation after seven iterations (52 min), but on its extracted parasitics setup was -41.7 ps
 (-22.4 ps after the threshold-voltage pass), through a hold buffer that the ECO put on `rst_n`'s
 tree without seeing its delay, since the nets it makes have no parasitics until extraction.
-Sign-off's slack and electrical checks on run 023's final database (`--only`, not a recorded
+Sign-off's slack, clocks and electrical checks on run 023's final database (`--only`, not a recorded
 run; no GDS was written): functional hold met at every corner, setup -23.0 ps at SS at 7
-endpoints (`rst_n`), shift-mode hold -21.4 ps at 39 to 49 endpoints on AXI inputs, and one pin
-1.1 ps over the slew limit (`runs/023-tree-f-routed.rst`).
+endpoints (`rst_n`), shift-mode hold -21.4 ps at 39 to 49 endpoints on AXI inputs, one pin
+1.1 ps over the slew limit, port registers up to 53.7 ps after the mean (39 of 307 over 47 ps),
+and clock slew at TT within 60 ps at every register pin but one, at 133.7 ps on the active set
+(`runs/023-tree-f-routed.rst`).
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
