@@ -111,8 +111,9 @@ Liberty (the same databases), and at 1440504 the scan stitch finds a flop's gate
 net's driver instead of from every pin of the ungated clock net (453 s to 4 s standalone). The
 1440504 run shared the machine with a detailed route at eight threads. Synthesis is the longest
 step (7 to 15 minutes, ABC on one thread); a change of its settings would change the netlist that
-every layout run starts from, so it is left as it is, and the 20-minute aim is met only on a
-machine with little else running (ae3c883: 16 min 36 s; ad4f1ab: 20 min 26 s).
+every layout run starts from, so it is left as it is. The 20-minute aim was met once, at
+ae3c883 (16 min 36 s, beside the ECO's repair steps); beside heavier runs CI took 20 to 44
+minutes.
 
 What is open, with the cause found so far (every open item of the last sign-off is in
 `signoff/pending` with its figure; details in the run records):
