@@ -80,11 +80,17 @@ define TMN_DB_STAGE
 	fi
 endef
 
-# Timing ECO on the routed database: hold at the clk_cfg registers with the fast corner alone and
-# then the slow one (flow/tmn/eco_cfg.tcl), then the round of repairs, route and
-# threshold-voltage swaps with both corners (flow/tmn/eco.tcl).
+# Timing ECO on the routed database, one step a script (flow/tmn/routed.tcl holds what they share):
+# nets that bear an instance's name renamed ahead of any extraction (eco_names.tcl); hold at the
+# clk_cfg registers with the fast corner alone and then the slow one (eco_cfg.tcl); hold at the
+# input ports in the shift mode (eco_shift.tcl); the repair with both corners (eco.tcl); the route
+# of what the repairs unrouted, or of the whole design if that fails (eco_route.tcl); the
+# threshold-voltage pass on the routed result (eco_vt.tcl).
+TMN_ECO_STEPS = flow/tmn/eco_names.tcl=slow flow/tmn/eco_cfg.tcl=fast flow/tmn/eco_cfg.tcl=slow \
+  flow/tmn/eco_shift.tcl=slow+fast flow/tmn/eco.tcl=slow+fast flow/tmn/eco_route.tcl=slow \
+  flow/tmn/eco_vt.tcl=slow+fast
 eco: route
-	$(call TMN_DB_STAGE,5_2_route,eco,flow/tmn/eco_cfg.tcl=fast flow/tmn/eco_cfg.tcl=slow flow/tmn/eco.tcl=slow+fast,flow/tmn/hold_scope.tcl flow/tmn/routed.tcl)
+	$(call TMN_DB_STAGE,5_2_route,eco,$(TMN_ECO_STEPS),flow/tmn/hold_scope.tcl flow/tmn/routed.tcl)
 
 # CI: through global placement, which ends with the scan stitch and the placement checks. The
 # stage reports are left out, and after the first floorplan step only the slow corner's Liberty

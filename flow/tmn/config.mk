@@ -38,6 +38,8 @@ export SDC_FILE = $(TMN_ROOT)/constraints/tmn_func.sdc
 export TMN_SDC = $(SDC_FILE)
 # Path exceptions on register pins, read once the scan flops replace the synthesized ones
 export TMN_SDC_PATHS = $(TMN_ROOT)/constraints/tmn_func_paths.sdc
+# The shift mode, for the ECO's hold repair at its input ports (flow/tmn/eco_shift.tcl)
+export TMN_SDC_SHIFT = $(TMN_ROOT)/constraints/tmn_shift.sdc
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 # ABC maps against its own delay model, which has no wires, derates or setup, and at the full

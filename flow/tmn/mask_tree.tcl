@@ -102,7 +102,7 @@ proc tmn_mask_trees {{min_pins 16} {cluster_pins 8} {fanout 4} {buffer_cell BUFx
         }
         set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -load_pins $group_pins \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name mask_tree -net_name mask_tree]
+          -buffer_name mask_tree -net_name mask_net]
         lappend clusters [list $y $x [get_full_name $buffer]]
       }
     }
@@ -128,7 +128,7 @@ proc tmn_mask_trees {{min_pins 16} {cluster_pins 8} {fanout 4} {buffer_cell BUFx
         set y [expr {$y_sum / [llength $group]}]
         set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -load_pins $group_pins \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name mask_tree -net_name mask_tree]
+          -buffer_name mask_tree -net_name mask_net]
         lappend upper [list $y $x [get_full_name $buffer]]
         incr trunk
       }

@@ -23,20 +23,31 @@ proc tmn_extract_spef {odb spef} {
 }
 
 # Parasitics of odb's routed wires (tmn_extract_spef), read once for each corner, then the
-# slack they give. With read_constraints, the functional SDC and its path exceptions are read
-# again, so that the port budgets refer to a register at the mean clock arrival of the routed
-# tree; read over the stage SDC, its delays replace the old ones (unset_input_delay first
-# crashed OpenSTA in its reference-pin input delays, ORD-2018, on run 011's tree database).
-proc tmn_routed_timing {odb spef when read_constraints} {
+# slack they give. The SDC files in sdc_files are read after them (the functional SDC and its
+# path exceptions, or the shift SDC), so that the port budgets refer to a register at the mean
+# clock arrival of the routed tree; read over the stage SDC, their delays replace the old ones
+# (unset_input_delay first crashed OpenSTA in its reference-pin input delays, ORD-2018, on run
+# 011's tree database).
+#
+# Placement parasitics are estimated for every net first, and the SPEF then replaces them on the
+# nets that it holds. With the SPEF alone, a net that a repair makes has no parasitics at all and
+# is timed as a bare pin load (EST-0027, "using wire load models"): in run 023's ECO a BUFx2 hold
+# buffer went onto rst_n's trunk, whose new net its setup guard saw without wire, and setup read
+# -41.7 ps at SS once that net was routed. With the estimate made first, the resizer estimates
+# each net that it makes or changes from its placement, and keeps the SPEF on every other.
+proc tmn_routed_timing {odb spef when sdc_files} {
   file delete $spef
   tmn_extract_spef $odb $spef
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  if {$read_constraints} {
+  if {[llength $sdc_files]} {
     set ::clock_tree_built 1
-    read_sdc $::env(TMN_SDC)
-    read_sdc $::env(TMN_SDC_PATHS)
+    foreach sdc $sdc_files {
+      read_sdc $sdc
+    }
+    set_propagated_clock [all_clocks]
   }
   puts "Routed parasitics, $when:"
   report_worst_slack -max
@@ -45,6 +56,11 @@ proc tmn_routed_timing {odb spef when read_constraints} {
   report_check_types -max_slew -max_capacitance
   report_checks -path_delay max -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -fields {slew cap fanout} -digits 1
+}
+
+# The functional SDC and its path exceptions, for tmn_routed_timing
+proc tmn_func_sdc {} {
+  return [list $::env(TMN_SDC) $::env(TMN_SDC_PATHS)]
 }
 
 # Setup repair by threshold-voltage swaps alone: the cells of the three flavours share their
@@ -141,7 +157,8 @@ proc tmn_eco_place {before} {
 
 # The wires of every net on a changed cell go, and so do those of the nets on the cells that abut
 # a changed cell in its row, whose pins can lose their access points to the new neighbour
-# (DRT-1231 on untouched nets); the router lays them again along their guides.
+# (DRT-1231 on untouched nets); the router lays them again along their guides. This does not
+# cover every net that the router may have to lay again: see tmn_route_session.
 proc tmn_eco_unroute {changed} {
   set block [ord::get_db_block]
   set cells {}
@@ -189,4 +206,67 @@ proc tmn_unrouted_nets {} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr count }
   }
   return $count
+}
+
+# Nets that bear the name of an instance are renamed (name_net). The extractor writes a net's inner
+# nodes as name:index, which OpenSTA reads as a pin of the instance of that name when there is one
+# (STA-1652, "pin mask_tree2973:8 not found", more than 1,000 times on run 023's routed
+# parasitics: the write-mask trees of flow/tmn/mask_tree.tcl up to run 023 gave their buffers and
+# nets the same stem), and those nets then lose part of their parasitics.
+proc tmn_rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+  utl::info FLW 953 "$renamed nets that bore an instance's name renamed."
+  return $renamed
+}
+
+# The route of the nets without wires in the database input, written to output: a global route
+# that gives those nets their guides (every other net keeps its own) and a detailed route, on
+# TMN_ROUTE_THREADS threads, in an OpenROAD session of its own so that a failed route leaves this
+# session as it was. With mode "full", every signal net's wires are removed first and the global
+# route lays every net, with the flow's layer settings.
+#
+# In run 023 the ECO's route of 2,715 nets stopped after its third iteration with DRT-0206
+# (checkConnectivity): three nets that kept their wires each had a pin that no wire reached. The
+# wire pieces left unconnected were 15 to 50 um from the pins, and no cell within 3 um of those
+# pins had been changed; the router had laid parts of those nets again where they crossed its
+# work and left them open. A retry with those nets' wires removed too routed clean. Which nets
+# the router will break cannot be told ahead of the route, so when the route fails, the stage
+# routes the whole design again from the repaired database, as the flow's own detailed route does
+# (1 h 49 min at 12 threads on run 023).
+proc tmn_route_session {input output mode} {
+  set script $output.tcl
+  set file [open $script w]
+  puts $file "source {$::env(TMN_FLOW)/routed.tcl}"
+  puts $file "read_db {$input}"
+  if {$mode eq "full"} {
+    puts $file {foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
+source $::env(FASTROUTE_TCL)}
+  }
+  puts $file {set unrouted [tmn_unrouted_nets]
+utl::info FLW 952 "ECO: $unrouted nets to route."
+if {$unrouted} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}}
+  puts $file "write_db {$output}"
+  close $file
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(TMN_ROUTE_THREADS) $script \
+    >@ stdout 2>@ stderr
+  if {![file exists $output]} {
+    error "no routed database was written to $output"
+  }
 }
