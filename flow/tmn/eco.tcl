@@ -34,14 +34,20 @@ unset_case_analysis [get_ports scan_en]
 # difference between these parasitics and those of the wires that the route lays again.
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-# Every failing endpoint (the tree step takes the worst share, TNS_END_PERCENT)
+# Every failing endpoint (the tree step takes the worst share, TNS_END_PERCENT). Buffers are not
+# removed, so that the hold buffers of the steps before stay: in run 023 sign-off found the AXI
+# inputs into u_axil 20 ps short of hold in the shift mode with no hold buffer on those paths,
+# where the routed database ahead of the ECO read them within 2 ps (flow/tmn/eco_shift.tcl). With
+# both corners loaded the slow corner misreads setup at clk_cfg registers (flow/tmn/hold_scope.tcl),
+# so the setup repair sees those paths failing, and removing a buffer is one of its moves.
 set iterations [expr {[info exists ::env(TMN_ECO_ITERATIONS)] ? $::env(TMN_ECO_ITERATIONS) : 1000}]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $iterations -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $iterations -skip_buffer_removal \
+  -verbose
 tmn_hold_outside_cfg {
   repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
-# Setup again after hold, as after global routing (flow/tmn/grt_repair.tcl); buffers are not
-# removed, so that the hold buffers stay. In run 023 the stage repaired setup before hold only.
+# Setup again after hold, as after global routing (flow/tmn/grt_repair.tcl). In run 023 the stage
+# repaired setup before hold only.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $iterations -skip_buffer_removal \
   -verbose
 puts "After the repair, before the route:"
