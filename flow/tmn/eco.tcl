@@ -35,11 +35,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 # Every failing endpoint (the tree step takes the worst share, TNS_END_PERCENT). Buffers are not
-# removed, so that the hold buffers of the steps before stay: in run 023 sign-off found the AXI
-# inputs into u_axil 20 ps short of hold in the shift mode with no hold buffer on those paths,
-# where the routed database ahead of the ECO read them within 2 ps (flow/tmn/eco_shift.tcl). With
-# both corners loaded the slow corner misreads setup at clk_cfg registers (flow/tmn/hold_scope.tcl),
-# so the setup repair sees those paths failing, and removing a buffer is one of its moves.
+# removed, so that the hold buffers of the steps before it stay, as after global routing
+# (flow/tmn/grt_repair.tcl); removing a buffer is one of the setup repair's moves (run 023's ECO
+# made none).
 set iterations [expr {[info exists ::env(TMN_ECO_ITERATIONS)] ? $::env(TMN_ECO_ITERATIONS) : 1000}]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $iterations -skip_buffer_removal \
   -verbose
