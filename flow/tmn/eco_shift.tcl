@@ -29,6 +29,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 tmn_routed_timing $start.odb $start.spef "shift mode, before the repair at input ports" \
   [list $::env(TMN_SDC_SHIFT)]
 
+# The shift SDC holds scan_en at 1, and in this session that takes the scan flops' D pins out of
+# timing (their hold checks are conditional on SE), where sign-off's shift mode times them: in run
+# 023 sign-off found s_axil_araddr[5] into u_axil.reg_rd_addr[5]/D at -19.0 ps at FF, a path that
+# this session with scan_en held reported as unconstrained. scan_en is released here, so that both
+# the D and the scan inputs are timed from the ports.
+unset_case_analysis [get_ports scan_en]
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
