@@ -9,7 +9,8 @@
 # u_axil (s_axil_araddr[5] into u_axil.reg_rd_addr[5], -19.0 ps at FF), with functional hold met.
 # The paths between registers in the shift mode are those that the functional repairs cover with
 # scan_en released (flow/tmn/hold_scope.tcl), on the same tree and gates, so this step repairs only
-# the paths from input ports; the others are taken out of its scope, which writes no constraints.
+# the paths from input ports (below); the others are taken out of its scope, which writes no
+# constraints.
 # There is no generated clock in the shift mode, so both corners can be loaded; the shift mode's
 # setup (a 10 ns period) does not guard the functional paths, which the ECO's repair after this
 # step times and repairs again.
@@ -47,6 +48,22 @@ puts "Hold from input ports, shift mode:"
 report_worst_slack -min
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 set before [tmn_eco_snapshot]
+# Misses at every input to zero slack, then the AXI inputs alone to the margin. The shift mode has
+# no setup check to guard the functional paths in this session, and on the first run of this
+# step (run 024) a repair of every input to the margin put a BUFx2 (36 ps) at rst_n, on the trunk
+# of the port whose input budget limits setup (flow/tmn/grt_repair.tcl). Repaired to zero slack,
+# an input gets a buffer only for a miss. The AXI inputs have a functional budget of 1,000 ps in a
+# clk_cfg period of 1,886 ps (constraints/tmn_func.sdc), so their margin costs no setup.
+repair_timing -hold -setup_margin 0 -hold_margin 0 -verbose
+set other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match s_axil_* [get_full_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set_false_path -hold -from $other_inputs
+puts "Hold from AXI inputs, shift mode, after the repair to zero slack:"
+report_worst_slack -min
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -min
 tmn_eco_unroute [tmn_eco_place $before]
