@@ -176,3 +176,18 @@ limit) the built tree and the repairs at global route leave functional hold met.
 of 307 over 47 ps) and 50.2 ps at TT (17 over); clock slew at TT 133.7 ps at one of 21,435
 pins (``u_regs.win_cfg[1246]``, on the active set), every other pin within 60 ps.
 
+
+Later reading
+-------------
+
+Run 024 read the ECO's repaired database again (scratch probes) and found the reading of the
+route's failure above wrong. No cell within 3 um of the three unreached pins had been added or
+resized by the ECO, so cause (2), lost pin access beside a new cell, does not fit; and the wire
+pieces that the router's report listed as unvisited lay 15 to 50 um from those pins, along the
+nets' own routes. The router had laid parts of those nets again where they crossed its work in
+later iterations and left them open, a fault of the router's connectivity on kept wires
+(OpenROAD's issue "DRT fails with checkConnectivity break error" reports the same error in the
+middle of an ECO flow). The retry routed clean because those nets had no wires left to break, not because their
+neighbours' nets were unrouted. Which nets the router will break cannot be told ahead of a
+route, so the ECO now routes in a session of its own and routes the whole design again if the
+incremental route fails (run 024).

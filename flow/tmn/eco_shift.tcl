@@ -48,12 +48,16 @@ puts "Hold from input ports, shift mode:"
 report_worst_slack -min
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 set before [tmn_eco_snapshot]
-# Misses at every input to zero slack, then the AXI inputs alone to the margin. The shift mode has
-# no setup check to guard the functional paths in this session, and on the first run of this
-# step (run 024) a repair of every input to the margin put a BUFx2 (36 ps) at rst_n, on the trunk
-# of the port whose input budget limits setup (flow/tmn/grt_repair.tcl). Repaired to zero slack,
-# an input gets a buffer only for a miss. The AXI inputs have a functional budget of 1,000 ps in a
-# clk_cfg period of 1,886 ps (constraints/tmn_func.sdc), so their margin costs no setup.
+# Misses at every input but rst_n to zero slack, then the AXI inputs alone to the margin. The
+# shift mode has no setup check to guard the functional paths in this session. In run 024 this
+# step put a BUFx2 (36 ps) at rst_n, on the trunk of the input whose budget limits setup
+# (flow/tmn/grt_repair.tcl): repaired to its margin, and again repaired to zero slack alone, for
+# two registers near the port at -1.3 and -0.6 ps at FF (flag_valid, frame_open). rst_n's register
+# paths are repaired in the functional mode (flow/tmn/eco.tcl) to the 10 ps margin, where the
+# repair is guarded by setup and puts its buffers nearer the registers. The AXI inputs have a
+# functional budget of 1,000 ps in a clk_cfg period of 1,886 ps (constraints/tmn_func.sdc), so
+# their margin costs no setup.
+set_false_path -hold -from [get_ports rst_n]
 repair_timing -hold -setup_margin 0 -hold_margin 0 -verbose
 set other_inputs {}
 foreach port [all_inputs -no_clocks] {
