@@ -41,9 +41,14 @@ set_case_analysis 0 [get_ports scan_en]
 set iterations [expr {[info exists ::env(TMN_ECO_ITERATIONS)] ? $::env(TMN_ECO_ITERATIONS) : 1000}]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $iterations -skip_buffer_removal \
   -verbose
+# The input ports' trunks are left alone by the hold repair (flow/tmn/routed.tcl).
+set trunk [get_nets [tmn_input_trunk_nets]]
+utl::info FLW 954 "ECO: [llength $trunk] nets of the input ports' repeater trees held out of the hold repair."
+set_dont_touch $trunk
 tmn_hold_outside_cfg {
   repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
+unset_dont_touch $trunk
 # Setup again after hold, as after global routing (flow/tmn/grt_repair.tcl). In run 023 the stage
 # repaired setup before hold only.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $iterations -skip_buffer_removal \

@@ -270,3 +270,45 @@ if {$unrouted} {
     error "no routed database was written to $output"
   }
 }
+
+# The nets of the input ports' repeater trees above their last level: every net from an input
+# port (clocks aside) through buffers and inverters that drives a further buffer or inverter.
+# The ECO's hold repair leaves them alone (set_dont_touch, lifted afterwards), so that a hold
+# buffer for a register near a port goes on the net that reaches it, not on the trunk that reaches
+# every register of the port. In run 024 the repair put a BUFx12f (hold9236) on the trunk of
+# rst_n, the input whose 380 ps budget across the strip limits setup, and setup on rst_n's far
+# registers went from +1.2 ps to -46 ps (u_lane1.u_knot.channel_active[0]), which the setup
+# repair after it could take back only to -20.6 ps.
+proc tmn_input_trunk_nets {} {
+  set block [ord::get_db_block]
+  set trunk {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK"} continue
+    lappend queue $net
+  }
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set drives_repeater 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+      set drives_repeater 1
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+    if {$drives_repeater} {
+      lappend trunk [$net getName]
+    }
+  }
+  return $trunk
+}
