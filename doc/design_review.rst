@@ -12,8 +12,8 @@ of the specification or of the integration notes, and no requirement was relaxed
 for them. R15 was found by the testbench, and R16 to R19 by the layout runs; their
 fixes are in the RTL alone, and R19's also in the functional constraints. R20 to R24
 were found by reading the flow and the records of runs 013 to 018 against the
-sign-off results, and R25 from the figures of runs 019 and 022; their fixes are in
-the flow.
+sign-off results, R25 from the figures of runs 019 and 022, and R26 from run
+023's routed parasitics; their fixes are in the flow.
 
 The status of a case is the result of the tests and runs named in its last
 column. Bench runs are named by their ``+test=`` argument, and model tests by
@@ -272,17 +272,17 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        stalled at 737 violations (run 017), the nets that kept their wires
        having lost their guides.
      - high
-     - The ECO is a stage of ``make final``; every net keeps its guides, and the
-       nets on cells beside a changed cell are laid again too.
-     - run 023: its main step ran for the first time, on routed parasitics:
-       757 changed cells (run 017: 4,938 hold buffers) took setup from
-       -25.3 to +0.09 ps and hold in its scope to its margin, but the route
-       of 2,715 nets stopped after its third iteration (DRT-0206, three nets
-       that kept their wires each left with a pin unreached); a retry with
-       the nets of those nets' cells unrouted too routed clean, with setup
-       then at -41.7 ps (a hold buffer on ``rst_n``'s tree whose net the
-       repair saw without parasitics). Not met: the stage's own unrouting
-       is still the narrower one, and it repairs setup before hold only
+     - The ECO is a stage of ``make final`` in seven steps; every net keeps
+       its guides, the nets on cells beside a changed cell are laid again
+       too, and the route runs in a session of its own that routes the whole
+       design again if the incremental route fails. The repairs time the nets
+       that they make on placement estimates beside the routed SPEF, and
+       setup is repaired again after hold.
+     - run 023: the route of 2,715 nets stopped after its third iteration
+       (DRT-0206, three nets that kept their wires each left with a pin
+       unreached, 15 to 50 um from any changed cell: a fault of the router's
+       connectivity on kept wires, not of the unrouting). Run 024: figures in
+       its record
    * - R22
      - The worst setup path of run 015 was 25 repeaters in series on a
        histogram write-mask net: the placement's slew repair judged each
@@ -306,8 +306,14 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        the checks launched from ``clk_cfg`` registers are in that scope too:
        with both corners loaded OpenSTA misreads their launch the same way
        (-162 ps on a bin-store scan input after an AXI read-data register).
-     - run 019: 8.4 ps at FF and 37.4 ps at SS before repair, 3 buffers;
-       routed figures in run 022
+       Since run 024 the ECO repairs hold from the input ports in the shift
+       mode as well (``flow/tmn/eco_shift.tcl``), with ``scan_en`` released
+       so that the scan flops' D pins are timed as sign-off times them.
+     - run 019: 8.4 ps at FF and 37.4 ps at SS before repair, 3 buffers.
+       Run 023's sign-off: functional hold met, shift-mode hold -19.0 to
+       -21.4 ps at 39 to 49 AXI inputs. Run 024: the shift step found 50
+       endpoints below zero (worst -33.8 ps at SS) and repaired them with 98
+       buffers; sign-off figures in its record
    * - R24
      - Detailed routing peaked at 47.8 GB at 14 threads, with swap, on a 47 GB
        machine.
@@ -336,6 +342,20 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        2,092 buffers and the call to the margin with 3,250; one endpoint
        below zero in the repair's scope at FF (-0.8 ps), setup -17.7 ps at SS
        on ``rst_n``'s tree after the second setup repair
+   * - R26
+     - The write-mask trees gave a buffer and a net the same name
+       (``mask_tree2973``), and OpenSTA read the extractor's inner nodes of
+       such a net (``mask_tree2973:8``) as pins of the instance: more than
+       1,000 STA-1652 warnings on every routed SPEF, and 63 nets, on the
+       setup-critical mask paths, partly without parasitics.
+     - medium
+     - The trees name their nets ``mask_net`` (``flow/tmn/mask_tree.tcl``),
+       and the ECO's first step renames any net that bears an instance's
+       name before any extraction (``flow/tmn/eco_names.tcl``).
+     - run 024: 63 nets renamed, no STA-1652 after; setup on the routed
+       parasitics ahead of the ECO's repair -25.30 ps, TNS -116.61 ps,
+       against -25.30 and -116.56 in run 023 (the mask paths were not the
+       worst). Not covered: a run from placement with the renamed trees
 
 The same readings found these parts of the plan sound: the 32-cycle stage sum,
 the curve and histogram capacity per lane, one bank read per pixel per lane, the
