@@ -195,3 +195,25 @@ full route laid every net anew, so the repairs of steps 2 to 5, judged on the ea
 new parasitics everywhere. The threshold-voltage pass made 239 cells faster in one round and
 took setup to +5.2 ps, TNS 0, with both corners loaded. Fill and the final report then wrote the
 final database, netlist and parasitics.
+
+Sign-off
+--------
+
+``signoff run --only slack,clocks,electrical`` (version 1.6d, 12 threads, its own extraction)
+on the final database: SIGNOFF PARTIAL, not a recorded run; routing, DRC, LVS and the other
+checks were not run on this layout. Slack: 32 of 36 items passed. Setup is met in both modes
+at every corner, +5.2 ps at SS in the functional mode (run 023: -23.0 ps at 7 endpoints on
+``rst_n``). Hold is met at SS (+9.0 ps) and misses at TT by 12.3 ps (19 endpoints, 118 ps in
+all) and at FF by 27.3 ps (105 endpoints, 746 ps; 130 in the shift mode), all on scan inputs
+fed from a neighbouring flop inside the lanes (``u_lane0.u_hist.bank_select[1]`` into
+``bank_select[5]/SI`` at FF, ``u_lane0.u_gamut.high_q[34]`` into ``high_q[4]/SI`` at TT). The
+shift mode's AXI-input misses of run 023 are gone. Electrical: 7 of 13 items passed; 146 pins
+over the 320 ps slew limit at SS (58 at TT, 37 at FF), worst ``_156771_/A`` at 465.9 ps.
+
+The hold and slew misses are what a route of the whole design leaves after repairs judged on
+other wires: the ECO's slew repair (43 buffers) and hold repairs (610 buffers outside the
+``clk_cfg`` scope, 13 within it) met every check in their scopes on the router output of run
+023, and the fallback then laid every net again. The step's fallback is therefore not the end of the stage: a second round of
+the repairs on the new wires, with an incremental route, is what it needs, and which nets such
+a route breaks is the open question of the stage. The project's own checks ran on the final
+netlist: scan shift passes on all 8 chains (64 bits each).

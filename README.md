@@ -10,9 +10,9 @@ in place of the withdrawn 256x128 shape, with no added latency.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run 015 (the flow's own final image, `make pictures
-RUN=015`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
-figures are excerpted in `runs/015-excerpts/routing.txt`.
+The picture is the routed layout of run 024 (the flow's own final image, `make pictures
+RUN=024`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
+figures are excerpted in `runs/024-excerpts/routing.txt`.
 
 **Status: not signed off.** The block does not yet sign off on the reduced memory list: the
 curve tables sit in sixteen 256x64 banks in place of the withdrawn 256x128 with the pixel
@@ -28,22 +28,26 @@ build (commit 1440504, run 019), since a7e9176 with at most 8 cluster buffers on
 unbuffered net above the leaves (run 022, tree F: register skew 96 ps at SS and 83 ps at FF on
 global-route parasitics, against 189.5 and 174.5 ps on run 015 after routing), and hold is
 repaired on global-route parasitics, to zero slack and then to its margin (commit ae3c883).
-Run 023 took tree F through that repair (5,342 hold buffers, setup -17.7 ps at SS on `rst_n`'s
-tree), a detailed route with no violation after eight iterations (1 h 49 min at 12 threads)
-and, for the first time, the timing ECO's main step on the routed parasitics: 757 changed cells
-took setup from -25.3 ps to +0.09 ps and hold in the repair's scope from -5.7 ps to its 10 ps
-margin, but the ECO's own route of 2,715 nets stopped after its third iteration (DRT-0206:
-three nets that had kept their wires each left a pin unreached). A retry from the repaired
-database with the wires of those nets' cells' 11 nets removed too (a scratch step) routed with
-no violation after seven iterations (52 min), but on its extracted parasitics setup was -41.7 ps
-(-22.4 ps after the threshold-voltage pass), through a hold buffer that the ECO put on `rst_n`'s
-tree without seeing its delay, since the nets it makes have no parasitics until extraction.
-Sign-off's slack, clocks and electrical checks on run 023's final database (`--only`, not a recorded
-run; no GDS was written): functional hold met at every corner, setup -23.0 ps at SS at 7
-endpoints (`rst_n`), shift-mode hold -21.4 ps at 39 to 49 endpoints on AXI inputs, one pin
-1.1 ps over the slew limit, port registers up to 53.7 ps after the mean (39 of 307 over 47 ps),
-and clock slew at TT within 60 ps at every register pin but one, at 133.7 ps on the active set
-(`runs/023-tree-f-routed.rst`).
+Run 023 took tree F through that repair (5,342 hold buffers) and a detailed route with no
+violation after eight iterations (1 h 49 min at 12 threads). Run 024 (commits 84a15f4 to
+e11d9a4) ran the timing ECO on that routed layout in its seven steps
+(`runs/024-eco-in-steps.rst`): 816 changed cells (13 hold buffers at the `clk_cfg` registers,
+98 for the shift mode's AXI inputs, 718 in the main repair), setup +1.2 ps and hold to zero or
+better in every step's scope before its route. Its route of the 2,835 changed nets stopped at
+the fourth iteration with the router's DRT-0206 on two nets that kept their wires, the same two
+that broke run 023's ECO route, and the step's fallback routed the whole design again.
+The threshold-voltage pass then took setup to +5.2 ps with both corners loaded. Sign-off's slack
+and electrical checks on run 024's final database (`signoff run --only
+slack,clocks,electrical`, SIGNOFF PARTIAL, not a recorded run; the GDS was written, the routing,
+DRC and LVS checks were not run): setup met in both modes at every corner (+5.2 ps at SS in the
+functional mode; run 023: -23.0 ps at 7 endpoints on `rst_n`, run 015: -4.1 ps), functional
+hold met at SS (+9.0 ps), and the shift mode's AXI-input misses of run 023 gone; but the full
+route laid every net anew after the repairs had been judged on the old wires, and hold now
+misses at TT (-12.3 ps, 19 endpoints) and FF (-27.3 ps, 105 endpoints; 130 in the shift mode),
+all on short scan hops inside the lanes (`u_lane0.u_hist.bank_select[1]` into
+`bank_select[5]`'s scan input), and 146 pins are over the 320 ps slew limit at SS (worst
+466 ps at `_156771_/A`; run 023: one pin). A second round of the ECO's repairs on the new
+wires, with an incremental route, is what these need; it was not run.
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
@@ -55,8 +59,8 @@ Figures below name the run and commit that produced them (runs are recorded in `
 | no 256x128 memory | none in netlist or GDS | none in the synthesized and final netlists and the GDS | `scripts/check_withdrawn.py`, run 013 |
 | core clock, setup at SS with OCV, placed | WNS at least -47 ps (5% of 943 ps) | -26.0 ps, TNS -0.03 ns, after placement repair with ideal clocks | run 013 |
 | core clock, setup at SS after the tree | 943 ps | -30.5 ps, TNS -0.07 ns, placement parasitics | run 013 |
-| core clock, setup at SS, signed off | 943 ps | open: -4.1 ps, 2 of 45,211 endpoints, TNS -8 ps (run 013: -255.0 ps, 433 endpoints, on the register read decode, which the repair at global route now mends) | sign-off `slack`, run 015 |
-| hold | 8 ps uncertainty | open: -115.6 ps at FF (802 endpoints), -101.9 at TT, -80.8 at SS, on the copy from the staged set into the active set, whose capture clock passes a leaf-split copy with a 170 ps stage at FF (run 013: -59.0 ps at FF) | sign-off `slack`, run 015 |
+| core clock, setup at SS, signed off | 943 ps | met: +5.2 ps, in both modes at every corner (run 023: -23.0 ps at 7 endpoints on `rst_n`; run 015: -4.1 ps) | sign-off `slack` alone (`--only`, not recorded), run 024 |
+| hold | 8 ps uncertainty | open: met at SS (+9.0 ps); -12.3 ps at TT (19 endpoints) and -27.3 ps at FF (105; 130 in the shift mode), on short scan hops inside the lanes, after the ECO's fallback routed the whole design again (run 023: functional hold met, shift mode about -20 ps on AXI inputs; run 015: -115.6 ps at FF) | sign-off `slack` alone (`--only`, not recorded), run 024 |
 | configuration clock | 1,887 ps | 1,886 ps, generated from the core clock | `constraints/tmn_func.sdc` |
 | outline at 52%, 3.5:1 (locked) | goal `die_area_um2` at most 66,289 um2, fixed at RTL freeze | 33,092 um2 synthesized (19,609 um2 standard cells, 13,483 um2 memories): core 475.200 x 133.92 um (3.55:1), die 479.52 x 138.24 um = 66,288.8 um2 | run 011, `make core-size`; the goal joined the limits after run 015, so sign-off's `goals` check has not yet judged it |
 | utilization | 52% at the start | 57.0% after routing (the halves differ by 4.8 points; run 013: 56.7%) | `scripts/utilization.tcl`, run 015 |
@@ -88,22 +92,23 @@ the same swaps and a GDS on which `signoff run --only routing,drc,lvs` passes ev
 The hand-off views are built by `make views` (part of `make signoff`) and read back by the tools
 that take them; on a copy of run 015's final database every view and the timing model's
 comparison with the block's own timing passed (doc/integration.rst, Hand-off). The memory plan
-(doc/memory_plan.rst) is generated from run 015's final netlist and DEF.
+(doc/memory_plan.rst) is generated from run 024's final netlist and DEF.
 
 CI aims at 20 minutes. Clean clones with an empty HOME, step times in min:s:
 
-| step | 91da8bf | c5861bc | 1440504 | a7e9176 | ad4f1ab | ae3c883 |
-|---|---|---|---|---|---|---|
-| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 | 8:24 | 6:25 | 5:21 |
-| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 | 13:55 | 9:06 | 7:26 |
-| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 | 11:37 | 7:45 | 6:06 |
-| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 | 5:02 | 3:34 | 3:04 |
-| whole run | 43:49 | 41:33 | 30:35 | 30:34 | 20:26 | 16:36 |
+| step | 91da8bf | c5861bc | 1440504 | a7e9176 | ad4f1ab | ae3c883 | 84a15f4 |
+|---|---|---|---|---|---|---|---|
+| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 | 8:24 | 6:25 | 5:21 | 4:40 |
+| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 | 13:55 | 9:06 | 7:26 | 6:43 |
+| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 | 11:37 | 7:45 | 6:06 | 6:11 |
+| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 | 5:02 | 3:34 | 3:04 | 3:14 |
+| whole run | 43:49 | 41:33 | 30:35 | 30:34 | 20:26 | 16:36 | 16:09 |
 
 A clean clone of 9784217 with an empty HOME passed `.ci/run` in 29 min 40 s, beside a tree trial
 at eight threads, one of a7e9176 in 30 min 34 s, beside two runs at four threads each, one of
-ad4f1ab in 20 min 26 s, beside one run at eight threads, and one of ae3c883 in 16 min 36 s,
-beside the timing ECO's repair steps at twelve threads (for the last three the flow-half steps
+ad4f1ab in 20 min 26 s, beside one run at eight threads, one of ae3c883 in 16 min 36 s,
+beside the timing ECO's repair steps at twelve threads, and one of 84a15f4 in 16 min 9 s, beside
+the same ECO steps of run 024 (for the last four the flow-half steps
 are sums of the tools' own elapsed times, the checks' time the rest of the half). The same
 commands took a third less time with less beside them, synthesis alone 9:06 against 13:55, so
 the times in this table measure the machine's load as much as CI's own work. At c5861bc the floorplan and placement stages after the first read only the slow corner's
@@ -111,30 +116,25 @@ Liberty (the same databases), and at 1440504 the scan stitch finds a flop's gate
 net's driver instead of from every pin of the ungated clock net (453 s to 4 s standalone). The
 1440504 run shared the machine with a detailed route at eight threads. Synthesis is the longest
 step (7 to 15 minutes, ABC on one thread); a change of its settings would change the netlist that
-every layout run starts from, so it is left as it is. The 20-minute aim was met once, at
-ae3c883 (16 min 36 s, beside the ECO's repair steps); beside heavier runs CI took 20 to 44
-minutes.
+every layout run starts from, so it is left as it is. The 20-minute aim was met at
+ae3c883 (16 min 36 s) and 84a15f4 (16 min 9 s), each beside the ECO's repair steps; beside
+heavier runs CI took 20 to 44 minutes.
 
 What is open, with the cause found so far (every open item of the last sign-off is in
 `signoff/pending` with its figure; details in the run records):
 
-- Hold, -115.6 ps at FF on run 015, behind a clock net overloaded by the copies of the old tree
-  step's leaf split. The built tree has no split, and tree F (run 022) fails hold at 1,389
-  endpoints on global-route parasitics before any hold repair. The repair on those parasitics
-  (the checks that involve `clk_cfg` left to the one-corner steps) now runs to zero slack first
-  and then to its 10 ps margin: on run 023 the first converged with 2,092 buffers and the second
-  with 3,250, leaving one endpoint below zero in its scope at FF (-0.8 ps, `rst_n`). In run 022 a
-  single call to the margin had spent its bound of 2,427 buffers in its first pass over 3,784
-  endpoints, one buffer a miss, which left `scan_in[6]` to its chain's first flop at -99.3 ps.
-  5,342 hold buffers at global route are fewer than run 015's 6,295 ahead of global routing,
-  after which run 017's ECO on that layout needed 4,938 more, but not few; 3,250 of them are
-  for the margin. The port hold budgets (minimum input delay 0 from the register mean, with
-  the 5% derates on both clocks, which no common path credits) stand as specified.
-- Setup, -4.1 ps at SS on run 015, on a histogram write-mask chain of 25 repeaters. The flow puts
-  buffer trees on those nets at placement and again at the tree step; on run 022's global route
-  setup was +0.2 ps after the repair (run 020, made before the tree step's call: -64.0 ps). 184
-  chains of six or more repeaters stood on timed paths of run 015, 20 of them on the mask nets
-  (`scripts/repeater_chains.tcl`).
+- Hold: -27.3 ps at FF (105 endpoints) and -12.3 ps at TT (19) on run 024, on short scan hops
+  inside the lanes, met at SS. The ECO's repairs had met hold in every scope on the wires before
+  its route (816 changed cells), but the route's fallback laid every net anew. Earlier: run 023
+  met functional hold at every corner with the same repairs at global route (5,342 hold buffers
+  there, 3,250 of them for the 10 ps margin); run 015 missed by 115.6 ps at FF behind a
+  leaf-split clock net. The port hold budgets (minimum input delay 0 from the register mean,
+  with the 5% derates on both clocks, which no common path credits) stand as specified.
+- Setup is met on run 024 (+5.2 ps at SS, sign-off alone). `rst_n`'s input path limits it (a
+  380 ps budget across the 475 um strip); the ECO's hold repair now leaves the input ports'
+  repeater trunks alone, since a hold buffer there delays every register of the port. 184
+  chains of six or more repeaters stood on timed paths of run 015 (`scripts/repeater_chains.tcl`),
+  20 of them on the write-mask nets, which now get buffer trees (`flow/tmn/mask_tree.tcl`).
 - Clocks: on run 015 three port registers were over 47 ps from the mean and the clock slew was
   82.6 ps at TT. Tree F (run 022) puts port registers up to 49 ps after the mean on global-route
   parasitics, and its worst register clock pin sees 121 ps at SS there, on a leaf of the active
@@ -143,19 +143,18 @@ What is open, with the cause found so far (every open item of the last sign-off 
   the builder's clusters (C), BUFx8 leaf buffers (E), fanout limits of 8 (F, kept), 10 and 12,
   clusters of 20 within 35 um and two levels of sink clustering under the limit (runs 019, 021
   and 022).
-- Electrical: 38 pins over the slew limit at SS on run 015 (20 at TT, 18 at FF), the worst at FF
-  on the overloaded clock net that the built tree no longer has.
-- The timing ECO in `make final`: its repair ran on run 023's routed parasitics (757 changed
-  cells; setup met and hold to its margin in its scope, as the repair saw them), but its route stopped with DRT-0206
-  after the third iteration, three nets that had kept their wires left with a pin unreached.
-  The global route before it routes only the nets without wires (36,031 um on the retry), so
-  the nets that keep their wires keep their guides; a pin of an untouched net losing its access
-  beside the new cells, as with DRT-1231, is the cause that fits: a retry that removed the wires
-  of every net on those three nets' cells too routed clean (run 023). The stage still counts as
-  beside a changed cell only the cells that abut it in its row. After that route setup read
-  -41.7 ps on the extracted parasitics (-22.4 ps after the threshold-voltage pass), through a
-  hold buffer that the ECO put on `rst_n`'s tree: its repairs time the nets that they make with
-  no parasitics (EST-0027), and it repairs setup before hold only.
+- Electrical: 146 pins over the slew limit at SS on run 024 (worst 466 ps), on the wires of
+  the fallback route, which the ECO's slew repair did not see (run 023: one pin at 321.1 ps).
+- The timing ECO in `make final` (seven steps since 84a15f4): its repairs now time the nets
+  that they make on placement estimates beside the routed SPEF (run 023's timed them with no
+  parasitics, EST-0027, and put a hold buffer on `rst_n`'s trunk unseen), repair setup again
+  after hold, leave the input ports' repeater trunks out of the hold repair, and repair
+  shift-mode hold from the input ports. Its incremental route fails on two nets of run 023's
+  detailed route that keep their wires (`net9053`, `_087307_`, DRT-0206 after the fourth
+  iteration in run 024, as after the third in run 023): the router breaks the same kept wires
+  each time, 15 to 50 um from any changed cell, so the cause is not the unrouting rule (run
+  023's record, Later reading). The stage then routes the whole design again (about two hours
+  at 12 threads); a retry with the named nets' wires removed first is not yet in the flow.
 - Detailed routing peaks at about 48 GB whatever its thread count, on a 47 GB machine with swap,
   and its first iteration alone took 1 h 16 min at 8 threads (run 020); it is pinned at 12
   threads. A whole `make signoff` of the current flow, ECO included, has not yet run in one piece.
@@ -203,7 +202,7 @@ clock step walks through inverters; the root tree holds none.
 | `make ci` | the CI test command: the generated tables, the model tests, `signoff run --only lock,design,bench,coverage,mutants`, the withdrawn-shape test, the failure tests of the memory plan, the timing model's check and the chain script, and side by side the flow through global placement with its checks, the floorplan check, `signoff run --early` on the placed database and the memory plan |
 | `make model-test` | the reference model's tests |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the implementation flow by stage, in `build/tmn`; `cts` is the tree and the hold repair at the `clk_cfg` registers one corner at a time, `route` is global route, the repair on its parasitics (slew, setup, hold to zero slack and then to the margin, setup again) and detailed route, `eco` is the timing ECO on the routed database (hold at the `clk_cfg` registers one corner at a time, then slew, setup and hold with both corners, the route of the changed nets and threshold-voltage swaps), and `final` adds fill, the final report and the GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the implementation flow by stage, in `build/tmn`; `cts` is the tree and the hold repair at the `clk_cfg` registers one corner at a time, `route` is global route, the repair on its parasitics (slew, setup, hold to zero slack and then to the margin, setup again) and detailed route, `eco` is the timing ECO on the routed database in seven steps (nets that bear an instance's name renamed; hold at the `clk_cfg` registers one corner at a time; hold from the input ports in the shift mode; slew, setup, hold and setup again with both corners; the route of the changed nets, or of the whole design if that route fails; threshold-voltage swaps), and `final` adds fill, the final report and the GDS |
 | `make views` | the hand-off views of the final database (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, pin order) in `build/tmn/views`, each read back by the tool that takes it, and the timing model held to the block's own timing |
 | `make project-checks` | the project's own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT share, utilization, clock report at both corners, memory plan, withdrawn shape |
 | `make pictures RUN=NNN` | the routed-layout picture and the run's IR map of the flow, from the flow's final images |
