@@ -56,22 +56,22 @@ Figures below name the run and commit that produced them (runs are recorded in `
 | throughput | 2 pixels a cycle, 1.99 Gpixel/s | 2.0 pixels a cycle, 2.12 Gpixel/s at 943 ps | bench `workload` and `bins`, commit f9fdff7 |
 | curve rewrite after `eof` | within the 8,192-cycle gap (plan: 7,000) | 4,391 cycles to the done interrupt | bench, commit f9fdff7 |
 | memory initialization after reset | 600 cycles | 264 (specified), first STATUS read that sees it at 267 | bench `init`, commit f9fdff7 |
-| no 256x128 memory | none in netlist or GDS | none in the synthesized and final netlists and the GDS | `scripts/check_withdrawn.py`, run 013 |
+| no 256x128 memory | none in netlist or GDS | none in the synthesized and final netlists and the GDS | `scripts/check_withdrawn.py` (`make project-checks`), run 024 (run 013 the same) |
 | core clock, setup at SS with OCV, placed | WNS at least -47 ps (5% of 943 ps) | -26.0 ps, TNS -0.03 ns, after placement repair with ideal clocks | run 013 |
 | core clock, setup at SS after the tree | 943 ps | -30.5 ps, TNS -0.07 ns, placement parasitics | run 013 |
 | core clock, setup at SS, signed off | 943 ps | met: +5.2 ps, in both modes at every corner (run 023: -23.0 ps at 7 endpoints on `rst_n`; run 015: -4.1 ps) | sign-off `slack` alone (`--only`, not recorded), run 024 |
 | hold | 8 ps uncertainty | open: met at SS (+9.0 ps); -12.3 ps at TT (19 endpoints) and -27.3 ps at FF (105; 130 in the shift mode), on short scan hops inside the lanes, after the ECO's fallback routed the whole design again (run 023: functional hold met, shift mode about -20 ps on AXI inputs; run 015: -115.6 ps at FF) | sign-off `slack` alone (`--only`, not recorded), run 024 |
 | configuration clock | 1,887 ps | 1,886 ps, generated from the core clock | `constraints/tmn_func.sdc` |
 | outline at 52%, 3.5:1 (locked) | goal `die_area_um2` at most 66,289 um2, fixed at RTL freeze | 33,092 um2 synthesized (19,609 um2 standard cells, 13,483 um2 memories): core 475.200 x 133.92 um (3.55:1), die 479.52 x 138.24 um = 66,288.8 um2 | run 011, `make core-size`; the goal joined the limits after run 015, so sign-off's `goals` check has not yet judged it |
-| utilization | 52% at the start | 57.0% after routing (the halves differ by 4.8 points; run 013: 56.7%) | `scripts/utilization.tcl`, run 015 |
-| SLVT share | at most 35% of cells | 12.2% of 158,534 cells after routing (run 013: 11.9%) | `scripts/slvt_share.tcl`, run 015 |
+| utilization | 52% at the start | 57.4% after routing (the halves differ by 5.1 points; run 015: 57.0%) | `scripts/utilization.tcl`, run 024 |
+| SLVT share | at most 35% of cells | 11.8% of 159,051 cells after routing (run 015: 12.2%) | `scripts/slvt_share.tcl`, run 024 |
 | routing | no overflow, no violation | run 013: no overflow, 0 router violations, sign-off `routing` passes. Run 015: no overflow (1,363,508 um), 0 router violations after five iterations (1,101,596 um), but sign-off `routing` fails (45,240 minimum-area violations on M2 and others) on the wires rewritten by its threshold-voltage pass's extraction; through the mended pass (f130455) it passes | router logs and sign-off `routing`, runs 013 and 015 |
 | static IR drop | 2% per rail | 1.30% on VDD and 1.19% on VSS at the worst pin (run 013: 1.30% and 1.32%; run 011: 4.18% and 3.17%) | sign-off `ir`, run 015 |
 | power | | 234.35 mW at TT on the bench workload, with the memories' stated power (run 013: 233.7) | sign-off `power`, run 015 |
 | cells | about 50,000 planned, 1.5 times that at most by sign-off's count | 153,979 synthesized; sign-off `size` passes | run 013 (the same as run 011) |
-| scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 013 and run 015 final netlists |
-| no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 013 and run 015 final netlists |
-| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: `u_lane0.u_hist.update_valid` 59.1 ps after the register mean at SS (3 of 307 port registers over 47 ps); clock slew up to 82.6 ps at TT at 21 pins (run 013: 105 ps at 57 pins, 18 port registers over); insertion 429 ps mean at SS (275 at FF), register skew 189.5 ps at SS (run 013: 137.1); memories 62 ps before the register mean at SS, 44 at FF. The built tree of run 019 (commit 1440504, run 013's placement, global-route parasitics): register skew 120 ps at SS (413 to 533 ps) and 106 ps at FF, every port register within 40 ps of the mean, clock slew up to 75 ps at SS at register pins. Tree F of run 022 (commit a7e9176, the same placement and parasitics): register skew 96 ps at SS (432 to 528 ps) and 83 ps at FF, port registers up to 49 ps after the mean, clock slew up to 121 ps at SS at a register pin, 143 clock pins over 55 ps against 340 for the tree without the fanout limit | sign-off `clocks`, `scripts/clock_report.tcl`, run 015, runs 019 and 022 |
+| scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 013, 015 and 024 final netlists |
+| no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 013, 015 and 024 final netlists |
+| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: routed tree F of run 024 (`scripts/clock_report.tcl`): register skew 130.4 ps at SS (390 to 521 ps) and 110.0 ps at FF, memories 51.9 ps before the register mean at SS; `u_lane0.u_hist.update_valid` 59.1 ps after the register mean at SS (3 of 307 port registers over 47 ps); clock slew up to 82.6 ps at TT at 21 pins (run 013: 105 ps at 57 pins, 18 port registers over); insertion 429 ps mean at SS (275 at FF), register skew 189.5 ps at SS (run 013: 137.1); memories 62 ps before the register mean at SS, 44 at FF. The built tree of run 019 (commit 1440504, run 013's placement, global-route parasitics): register skew 120 ps at SS (413 to 533 ps) and 106 ps at FF, every port register within 40 ps of the mean, clock slew up to 75 ps at SS at register pins. Tree F of run 022 (commit a7e9176, the same placement and parasitics): register skew 96 ps at SS (432 to 528 ps) and 83 ps at FF, port registers up to 49 ps after the mean, clock slew up to 121 ps at SS at a register pin, 143 clock pins over 55 ps against 340 for the tree without the fanout limit | sign-off `clocks`, `scripts/clock_report.tcl`, run 015, runs 019 and 022 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass | sign-off `coverage`, `mutants`, runs 013 and 015 |
 | DRC, LVS | clean | run 013: both pass (LVS traces the metal and vias to the cells' pins, the kit having no LVS deck; the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and 150,146 markers in 14 rules that stock blocks break too are not judged). Run 015: both fail, 100 database shapes missing from the GDS and 40,550 V1 enclosures by M2 under 5 nm among others, on the rewritten wires; run 015 through the mended pass (f130455): both pass | sign-off `drc`, `lvs`, runs 013 and 015 |
 
