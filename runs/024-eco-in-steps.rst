@@ -215,5 +215,13 @@ other wires: the ECO's slew repair (43 buffers) and hold repairs (610 buffers ou
 ``clk_cfg`` scope, 13 within it) met every check in their scopes on the router output of run
 023, and the fallback then laid every net again. The step's fallback is therefore not the end of the stage: a second round of
 the repairs on the new wires, with an incremental route, is what it needs, and which nets such
-a route breaks is the open question of the stage. The project's own checks ran on the final
-netlist: scan shift passes on all 8 chains (64 bits each).
+a route breaks is the open question of the stage.
+
+``make project-checks`` on the final netlist, database and GDS passed every check: scan shift on
+all 8 chains (64 bits each), no unknown control output in 800 cycles after reset, SLVT 11.8% of
+159,051 cells, core utilization 57.4% (halves 5.1 points apart), every clock pin reached (routed
+register skew 130.4 ps at SS, 390 to 521 ps, and 110.0 ps at FF; memories 51.9 ps before the
+register mean at SS), and no withdrawn shape in the synthesized and final netlists or the GDS.
+Its scan check reads the chain report of the scan stitch, which this build folder (made from
+run 013's placement) lacked; it was copied from run 015's folder, whose placement database is
+the same byte for byte.
