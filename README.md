@@ -34,7 +34,7 @@ e11d9a4) ran the timing ECO on that routed layout in its seven steps
 (`runs/024-eco-in-steps.rst`): 816 changed cells (13 hold buffers at the `clk_cfg` registers,
 98 for the shift mode's AXI inputs, 718 in the main repair), setup +1.2 ps and hold to zero or
 better in every step's scope before its route. Its route of the 2,835 changed nets stopped at
-the fourth iteration with the router's DRT-0206 on two nets that kept their wires, the same two
+the fourth iteration with the router's DRT-0206 on two nets that kept their wires, two of the three
 that broke run 023's ECO route, and the step's fallback routed the whole design again.
 The threshold-voltage pass then took setup to +5.2 ps with both corners loaded. Sign-off's slack
 and electrical checks on run 024's final database (`signoff run --only
