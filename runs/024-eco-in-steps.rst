@@ -225,3 +225,9 @@ register mean at SS), and no withdrawn shape in the synthesized and final netlis
 Its scan check reads the chain report of the scan stitch, which this build folder (made from
 run 013's placement) lacked; it was copied from run 015's folder, whose placement database is
 the same byte for byte.
+
+Clocks (the same sign-off run, 1,696 s): 8 of 13 items passed. Port registers up to 84.7 ps
+after the register mean at SS (``u_regs.overrun_flag``, 11 of 307 over 47 ps), 78.0 at TT and
+72.9 at FF (9 over each); clock slew at TT up to 100.8 ps at 14 of 21,435 pins
+(``u_regs.win_cfg[1246]``, on the active set). Run 023's first route of the same tree gave 53.7
+ps (39 over) and one pin at 133.7 ps: the full route laid the clock nets again too.

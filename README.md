@@ -46,7 +46,10 @@ route laid every net anew after the repairs had been judged on the old wires, an
 misses at TT (-12.3 ps, 19 endpoints) and FF (-27.3 ps, 105 endpoints; 130 in the shift mode),
 all on short scan hops inside the lanes (`u_lane0.u_hist.bank_select[1]` into
 `bank_select[5]`'s scan input), and 146 pins are over the 320 ps slew limit at SS (worst
-466 ps at `_156771_/A`; run 023: one pin). A second round of the ECO's repairs on the new
+466 ps at `_156771_/A`; run 023: one pin). Clocks: port registers up to 84.7 ps after the
+mean at SS (`u_regs.overrun_flag`, 11 of 307 over 47 ps; run 023: 53.7 ps, 39 over) and clock
+slew at TT up to 100.8 ps at 14 of 21,435 pins (`u_regs.win_cfg[1246]`; run 023: one pin at
+133.7 ps), on the clock wires that the full route laid again. A second round of the ECO's repairs on the new
 wires, with an incremental route, is what these need; it was not run.
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
@@ -71,7 +74,7 @@ Figures below name the run and commit that produced them (runs are recorded in `
 | cells | about 50,000 planned, 1.5 times that at most by sign-off's count | 153,979 synthesized; sign-off `size` passes | run 013 (the same as run 011) |
 | scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 013, 015 and 024 final netlists |
 | no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 013, 015 and 024 final netlists |
-| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: routed tree F of run 024 (`scripts/clock_report.tcl`): register skew 130.4 ps at SS (390 to 521 ps) and 110.0 ps at FF, memories 51.9 ps before the register mean at SS; `u_lane0.u_hist.update_valid` 59.1 ps after the register mean at SS (3 of 307 port registers over 47 ps); clock slew up to 82.6 ps at TT at 21 pins (run 013: 105 ps at 57 pins, 18 port registers over); insertion 429 ps mean at SS (275 at FF), register skew 189.5 ps at SS (run 013: 137.1); memories 62 ps before the register mean at SS, 44 at FF. The built tree of run 019 (commit 1440504, run 013's placement, global-route parasitics): register skew 120 ps at SS (413 to 533 ps) and 106 ps at FF, every port register within 40 ps of the mean, clock slew up to 75 ps at SS at register pins. Tree F of run 022 (commit a7e9176, the same placement and parasitics): register skew 96 ps at SS (432 to 528 ps) and 83 ps at FF, port registers up to 49 ps after the mean, clock slew up to 121 ps at SS at a register pin, 143 clock pins over 55 ps against 340 for the tree without the fanout limit | sign-off `clocks`, `scripts/clock_report.tcl`, run 015, runs 019 and 022 |
+| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: run 024 (sign-off `clocks` alone, not recorded): `u_regs.overrun_flag` 84.7 ps after the register mean at SS (11 of 307 port registers over 47 ps; 78.0 at TT, 72.9 at FF), clock slew at TT up to 100.8 ps at 14 pins (`u_regs.win_cfg[1246]`); routed tree F of run 024 (`scripts/clock_report.tcl`): register skew 130.4 ps at SS (390 to 521 ps) and 110.0 ps at FF, memories 51.9 ps before the register mean at SS; `u_lane0.u_hist.update_valid` 59.1 ps after the register mean at SS (3 of 307 port registers over 47 ps); clock slew up to 82.6 ps at TT at 21 pins (run 013: 105 ps at 57 pins, 18 port registers over); insertion 429 ps mean at SS (275 at FF), register skew 189.5 ps at SS (run 013: 137.1); memories 62 ps before the register mean at SS, 44 at FF. The built tree of run 019 (commit 1440504, run 013's placement, global-route parasitics): register skew 120 ps at SS (413 to 533 ps) and 106 ps at FF, every port register within 40 ps of the mean, clock slew up to 75 ps at SS at register pins. Tree F of run 022 (commit a7e9176, the same placement and parasitics): register skew 96 ps at SS (432 to 528 ps) and 83 ps at FF, port registers up to 49 ps after the mean, clock slew up to 121 ps at SS at a register pin, 143 clock pins over 55 ps against 340 for the tree without the fanout limit | sign-off `clocks`, `scripts/clock_report.tcl`, run 015, runs 019 and 022 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass | sign-off `coverage`, `mutants`, runs 013 and 015 |
 | DRC, LVS | clean | run 013: both pass (LVS traces the metal and vias to the cells' pins, the kit having no LVS deck; the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and 150,146 markers in 14 rules that stock blocks break too are not judged). Run 015: both fail, 100 database shapes missing from the GDS and 40,550 V1 enclosures by M2 under 5 nm among others, on the rewritten wires; run 015 through the mended pass (f130455): both pass | sign-off `drc`, `lvs`, runs 013 and 015 |
 
@@ -135,7 +138,9 @@ What is open, with the cause found so far (every open item of the last sign-off 
   repeater trunks alone, since a hold buffer there delays every register of the port. 184
   chains of six or more repeaters stood on timed paths of run 015 (`scripts/repeater_chains.tcl`),
   20 of them on the write-mask nets, which now get buffer trees (`flow/tmn/mask_tree.tcl`).
-- Clocks: on run 015 three port registers were over 47 ps from the mean and the clock slew was
+- Clocks: on run 024 port registers up to 84.7 ps after the mean at SS (11 over 47 ps) and
+  clock slew up to 100.8 ps at TT at 14 pins, after the ECO's fallback routed the clock nets
+  again (run 023, the same tree: 53.7 ps, 39 over, and one pin at 133.7 ps). On run 015 three port registers were over 47 ps from the mean and the clock slew was
   82.6 ps at TT. Tree F (run 022) puts port registers up to 49 ps after the mean on global-route
   parasitics, and its worst register clock pin sees 121 ps at SS there, on a leaf of the active
   set (`clknet_leaf_50_u_regs.active_clk`); the fanout limit took the bin stores' nets above the
