@@ -152,7 +152,7 @@ parasitics extracted from each step's input database in a session of its own:
      - no endpoint failing
      - nothing; +1.2 ps with both corners loaded, TNS 0
 
-So the routed layout took 816 changed cells in steps 2, 4 and 5 (13, 98 and 718, all but the
+So the routed layout took 831 changed cells in steps 2, 4 and 5 (13, 100 and 718, all but the
 resized ones new buffers), against 757 in run 023's ECO and 4,938 hold buffers in run 017's.
 The wires of 1,928 nets were removed in step 5 (on its 718 changed cells and 483 cells beside
 them), after 7 in step 2 and 66 in step 4.
@@ -181,7 +181,7 @@ with the flow's layer settings) took 1 h 40 min 36 s in the router at 12 threads
 with up to 20 GB of swap: 48,902 violations after the first iteration (run 023's route of the
 same design: 61,943), then 7,958, 6,104, 223, 1 and 0 after the sixth; 1,107,050 um of wire and
 1,727,900 vias (run 023: 1,101,543 um, 1,753,561). With the failed incremental route before it,
-step 6 took 3 h 11 min.
+step 6 took about 3 h 10 min.
 
 After the route
 ---------------

@@ -243,7 +243,7 @@ are beside this table.
      - run 023's detailed route through the timing ECO in seven steps (commits 84a15f4 to e11d9a4), whose incremental route failed on two kept nets and whose fallback routed the whole design again; the threshold-voltage pass, fill, the final report and the GDS
      - +1.2 before the ECO's route (both corners); -69.2 after it (both corners), +5.2 after the threshold-voltage pass; sign-off +5.2 at SS
      - 0 after the threshold-voltage pass
-     - ECO: 816 changed cells, hold met in each step's scope on the earlier wires; sign-off after the full route: met at SS, -12.3 at TT (19 endpoints), -27.3 at FF (105)
+     - ECO: 831 changed cells, hold met in each step's scope on the earlier wires; sign-off after the full route: met at SS, -12.3 at TT (19 endpoints), -27.3 at FF (105)
      - none (1,365,888 um)
      - 0 router violations after six iterations of the whole design's route; the incremental route stopped with DRT-0206 after its fourth
      -

@@ -31,8 +31,8 @@ repaired on global-route parasitics, to zero slack and then to its margin (commi
 Run 023 took tree F through that repair (5,342 hold buffers) and a detailed route with no
 violation after eight iterations (1 h 49 min at 12 threads). Run 024 (commits 84a15f4 to
 e11d9a4) ran the timing ECO on that routed layout in its seven steps
-(`runs/024-eco-in-steps.rst`): 816 changed cells (13 hold buffers at the `clk_cfg` registers,
-98 for the shift mode's AXI inputs, 718 in the main repair), setup +1.2 ps and hold to zero or
+(`runs/024-eco-in-steps.rst`): 831 changed cells (13 hold buffers at the `clk_cfg` registers,
+100 in the shift-mode step at the input ports, 718 in the main repair), setup +1.2 ps and hold to zero or
 better in every step's scope before its route. Its route of the 2,835 changed nets stopped at
 the fourth iteration with the router's DRT-0206 on two nets that kept their wires, two of the three
 that broke run 023's ECO route, and the step's fallback routed the whole design again.
@@ -128,7 +128,7 @@ What is open, with the cause found so far (every open item of the last sign-off 
 
 - Hold: -27.3 ps at FF (105 endpoints) and -12.3 ps at TT (19) on run 024, on short scan hops
   inside the lanes, met at SS. The ECO's repairs had met hold in every scope on the wires before
-  its route (816 changed cells), but the route's fallback laid every net anew. Earlier: run 023
+  its route (831 changed cells), but the route's fallback laid every net anew. Earlier: run 023
   met functional hold at every corner with the same repairs at global route (5,342 hold buffers
   there, 3,250 of them for the 10 ps margin); run 015 missed by 115.6 ps at FF behind a
   leaf-split clock net. The port hold budgets (minimum input delay 0 from the register mean,
