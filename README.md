@@ -38,7 +38,8 @@ the fourth iteration with the router's DRT-0206 on two nets that kept their wire
 that broke run 023's ECO route, and the step's fallback routed the whole design again.
 The threshold-voltage pass then took setup to +5.2 ps with both corners loaded. Sign-off's slack
 and electrical checks on run 024's final database (`signoff run --only
-slack,clocks,electrical`, SIGNOFF PARTIAL, not a recorded run; the GDS was written, the routing,
+slack,clocks,electrical`, SIGNOFF PARTIAL, not a recorded run, excerpted in
+`runs/024-excerpts/signoff.txt`; the GDS was written, the routing,
 DRC and LVS checks were not run): setup met in both modes at every corner (+5.2 ps at SS in the
 functional mode; run 023: -23.0 ps at 7 endpoints on `rst_n`, run 015: -4.1 ps), functional
 hold met at SS (+9.0 ps), and the shift mode's AXI-input misses of run 023 gone; but the full
@@ -74,7 +75,7 @@ Figures below name the run and commit that produced them (runs are recorded in `
 | cells | about 50,000 planned, 1.5 times that at most by sign-off's count | 153,979 synthesized; sign-off `size` passes | run 013 (the same as run 011) |
 | scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 013, 015 and 024 final netlists |
 | no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 013, 015 and 024 final netlists |
-| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: run 024 (sign-off `clocks` alone, not recorded): `u_regs.overrun_flag` 84.7 ps after the register mean at SS (11 of 307 port registers over 47 ps; 78.0 at TT, 72.9 at FF), clock slew at TT up to 100.8 ps at 14 pins (`u_regs.win_cfg[1246]`); routed tree F of run 024 (`scripts/clock_report.tcl`): register skew 130.4 ps at SS (390 to 521 ps) and 110.0 ps at FF, memories 51.9 ps before the register mean at SS; `u_lane0.u_hist.update_valid` 59.1 ps after the register mean at SS (3 of 307 port registers over 47 ps); clock slew up to 82.6 ps at TT at 21 pins (run 013: 105 ps at 57 pins, 18 port registers over); insertion 429 ps mean at SS (275 at FF), register skew 189.5 ps at SS (run 013: 137.1); memories 62 ps before the register mean at SS, 44 at FF. The built tree of run 019 (commit 1440504, run 013's placement, global-route parasitics): register skew 120 ps at SS (413 to 533 ps) and 106 ps at FF, every port register within 40 ps of the mean, clock slew up to 75 ps at SS at register pins. Tree F of run 022 (commit a7e9176, the same placement and parasitics): register skew 96 ps at SS (432 to 528 ps) and 83 ps at FF, port registers up to 49 ps after the mean, clock slew up to 121 ps at SS at a register pin, 143 clock pins over 55 ps against 340 for the tree without the fanout limit | sign-off `clocks`, `scripts/clock_report.tcl`, run 015, runs 019 and 022 |
+| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: run 024 (sign-off `clocks` alone, not recorded): `u_regs.overrun_flag` 84.7 ps after the register mean at SS (11 of 307 port registers over 47 ps; 78.0 at TT, 72.9 at FF), clock slew at TT up to 100.8 ps at 14 pins (`u_regs.win_cfg[1246]`); routed tree F of run 024 (`scripts/clock_report.tcl`): register skew 130.4 ps at SS (390 to 521 ps) and 110.0 ps at FF, memories 51.9 ps before the register mean at SS. Run 015: `u_lane0.u_hist.update_valid` 59.1 ps after the register mean at SS (3 of 307 port registers over 47 ps); clock slew up to 82.6 ps at TT at 21 pins (run 013: 105 ps at 57 pins, 18 port registers over); insertion 429 ps mean at SS (275 at FF), register skew 189.5 ps at SS (run 013: 137.1); memories 62 ps before the register mean at SS, 44 at FF. The built tree of run 019 (commit 1440504, run 013's placement, global-route parasitics): register skew 120 ps at SS (413 to 533 ps) and 106 ps at FF, every port register within 40 ps of the mean, clock slew up to 75 ps at SS at register pins. Tree F of run 022 (commit a7e9176, the same placement and parasitics): register skew 96 ps at SS (432 to 528 ps) and 83 ps at FF, port registers up to 49 ps after the mean, clock slew up to 121 ps at SS at a register pin, 143 clock pins over 55 ps against 340 for the tree without the fanout limit | sign-off `clocks`, `scripts/clock_report.tcl`, runs 024 and 015, runs 019 and 022 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass | sign-off `coverage`, `mutants`, runs 013 and 015 |
 | DRC, LVS | clean | run 013: both pass (LVS traces the metal and vias to the cells' pins, the kit having no LVS deck; the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and 150,146 markers in 14 rules that stock blocks break too are not judged). Run 015: both fail, 100 database shapes missing from the GDS and 40,550 V1 enclosures by M2 under 5 nm among others, on the rewritten wires; run 015 through the mended pass (f130455): both pass | sign-off `drc`, `lvs`, runs 013 and 015 |
 
@@ -140,8 +141,8 @@ What is open, with the cause found so far (every open item of the last sign-off 
   20 of them on the write-mask nets, which now get buffer trees (`flow/tmn/mask_tree.tcl`).
 - Clocks: on run 024 port registers up to 84.7 ps after the mean at SS (11 over 47 ps) and
   clock slew up to 100.8 ps at TT at 14 pins, after the ECO's fallback routed the clock nets
-  again (run 023, the same tree: 53.7 ps, 39 over, and one pin at 133.7 ps). On run 015 three port registers were over 47 ps from the mean and the clock slew was
-  82.6 ps at TT. Tree F (run 022) puts port registers up to 49 ps after the mean on global-route
+  again (run 023, the same tree: 53.7 ps, 39 over, and one pin at 133.7 ps). On run 015 three
+  port registers were over 47 ps from the mean and the clock slew was 82.6 ps at TT. Tree F (run 022) puts port registers up to 49 ps after the mean on global-route
   parasitics, and its worst register clock pin sees 121 ps at SS there, on a leaf of the active
   set (`clknet_leaf_50_u_regs.active_clk`); the fanout limit took the bin stores' nets above the
   leaves from up to 235 ps to at most 149. Trees judged so far: clusters of 30 within 30 um (A),
