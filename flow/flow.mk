@@ -53,22 +53,32 @@ final: eco
 # on STEM.odb (4_cts after the tree, 5_1_grt after global routing, 5_2_route after detailed
 # routing). Each step is SCRIPT=CORNERS, a script that the flow's "run" target runs with those
 # corners loaded (slow+fast for both); it reads the database TMN_STAGE_INPUT and writes
-# TMN_STAGE_OUTPUT, each step reading what the one before wrote. A flow result newer than the
-# stage's last run is kept as STEM_pre_NAME.odb, which the first step reads, so that the stage
-# runs again from the same start whenever its scripts or the FILES they source change; the stamp
-# STEM_NAME.done holds their checksum. The last step's database is copied to STEM_NAME.odb and
-# then to STEM.odb only once every step has written its own (the "run" target pipes the log
-# through tee, so each step is judged by its database), so that a failed stage leaves the flow's
-# result in place.
+# TMN_STAGE_OUTPUT, each step reading what the one before wrote. A step written SCRIPT=CORNERS@again
+# runs only if a step before it in the same run left a marker STEM_NAME_INDEX.full (the ECO's route
+# writes one when it had to route the whole design again); otherwise its input passes on unchanged.
+# A flow result newer than the stage's last run is kept as STEM_pre_NAME.odb, which the first step
+# reads, so that the stage runs again from the same start whenever its scripts or the FILES they
+# source change; the stamp STEM_NAME.done holds their checksum. The last step's database is copied
+# to STEM_NAME.odb and then to STEM.odb only once every step has written its own (the "run" target
+# pipes the log through tee, so each step is judged by its database), so that a failed stage
+# leaves the flow's result in place.
 define TMN_DB_STAGE
 	if [ ! -f $(TMN_RESULTS)/$(1)_$(2).done ] || [ $(TMN_RESULTS)/$(1).odb -nt $(TMN_RESULTS)/$(1)_$(2).done ]; then \
 	  cp -p $(TMN_RESULTS)/$(1).odb $(TMN_RESULTS)/$(1)_pre_$(2).odb; rm -f $(TMN_RESULTS)/$(1)_$(2).done; \
 	fi
 	sum=$$(cat $(sort $(foreach step,$(3),$(firstword $(subst =, ,$(step))))) $(4) | sha1sum); \
 	if [ "$$(cat $(TMN_RESULTS)/$(1)_$(2).done 2>/dev/null)" != "$$sum" ]; then \
-	  rm -f $(TMN_RESULTS)/$(1)_$(2).odb; input=$(1)_pre_$(2); index=0; \
+	  rm -f $(TMN_RESULTS)/$(1)_$(2).odb $(TMN_RESULTS)/$(1)_$(2)_*.full; input=$(1)_pre_$(2); index=0; \
 	  for step in $(3); do \
 	    index=$$((index + 1)); output=$(1)_$(2)_$$index; corners=$${step#*=}; \
+	    if [ "$${corners%@again}" != "$$corners" ]; then \
+	      corners=$${corners%@again}; \
+	      if ! ls $(TMN_RESULTS)/$(1)_$(2)_*.full >/dev/null 2>&1; then \
+	        echo "$$output: $${step%%=*} not needed again, its input passes on"; \
+	        cp -p $(TMN_RESULTS)/$$input.odb $(TMN_RESULTS)/$$output.odb || exit 1; \
+	        input=$$output; continue; \
+	      fi; \
+	    fi; \
 	    TMN_STAGE_INPUT=$$input TMN_STAGE_OUTPUT=$$output $(TMN_ORFS) CORNERS="$${corners//+/ }" run \
 	      RUN_SCRIPT=$(CURDIR)/$${step%%=*} RUN_LOG_NAME_STEM=$(1)_$(2)_$$index || exit 1; \
 	    test -f $(TMN_RESULTS)/$$output.odb || exit 1; \
@@ -85,10 +95,13 @@ endef
 # clk_cfg registers with the fast corner alone and then the slow one (eco_cfg.tcl); hold at the
 # input ports in the shift mode (eco_shift.tcl); the repair with both corners (eco.tcl); the route
 # of what the repairs unrouted, or of the whole design if that fails (eco_route.tcl); the
-# threshold-voltage pass on the routed result (eco_vt.tcl).
-TMN_ECO_STEPS = flow/tmn/eco_names.tcl=slow flow/tmn/eco_cfg.tcl=fast flow/tmn/eco_cfg.tcl=slow \
-  flow/tmn/eco_shift.tcl=slow+fast flow/tmn/eco.tcl=slow+fast flow/tmn/eco_route.tcl=slow \
-  flow/tmn/eco_vt.tcl=slow+fast
+# threshold-voltage pass on the routed result (eco_vt.tcl). When the route had to lay the whole
+# design again, the repairs had been judged on wires that are gone (run 024: hold -27.3 ps at FF
+# and 146 slew misses after its full route), so the repairs, the route and the pass run a second
+# time on the new wires (the steps marked @again).
+TMN_ECO_REPAIR = flow/tmn/eco_cfg.tcl=fast flow/tmn/eco_cfg.tcl=slow flow/tmn/eco_shift.tcl=slow+fast \
+  flow/tmn/eco.tcl=slow+fast flow/tmn/eco_route.tcl=slow flow/tmn/eco_vt.tcl=slow+fast
+TMN_ECO_STEPS = flow/tmn/eco_names.tcl=slow $(TMN_ECO_REPAIR) $(addsuffix @again,$(TMN_ECO_REPAIR))
 eco: route
 	$(call TMN_DB_STAGE,5_2_route,eco,$(TMN_ECO_STEPS),flow/tmn/hold_scope.tcl flow/tmn/routed.tcl)
 

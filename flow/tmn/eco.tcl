@@ -57,6 +57,6 @@ puts "After the repair, before the route:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-tmn_eco_unroute [tmn_eco_place $before]
+tmn_eco_unroute [tmn_eco_place $before] $before
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/$::env(TMN_STAGE_OUTPUT).odb

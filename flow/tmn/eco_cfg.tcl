@@ -20,5 +20,5 @@ report_worst_slack -min
 set before [tmn_eco_snapshot]
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -min
-tmn_eco_unroute [tmn_eco_place $before]
+tmn_eco_unroute [tmn_eco_place $before] $before
 orfs_write_db $::env(RESULTS_DIR)/$::env(TMN_STAGE_OUTPUT).odb

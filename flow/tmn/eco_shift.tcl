@@ -70,5 +70,5 @@ puts "Hold from AXI inputs, shift mode, after the repair to zero slack:"
 report_worst_slack -min
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -min
-tmn_eco_unroute [tmn_eco_place $before]
+tmn_eco_unroute [tmn_eco_place $before] $before
 orfs_write_db $::env(RESULTS_DIR)/$::env(TMN_STAGE_OUTPUT).odb

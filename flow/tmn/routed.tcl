@@ -120,13 +120,24 @@ proc tmn_vt_setup_pass {margin} {
 
 # ECO placement and unrouting, shared by the ECO's stages (flow/tmn/eco.tcl, flow/tmn/eco_cfg.tcl)
 
-# Master of every cell before a repair
+# Master and connections (pin name, net name) of every cell before a repair
 proc tmn_eco_snapshot {} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [tmn_eco_connections $inst]]
   }
   return $before
+}
+
+proc tmn_eco_connections {inst} {
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set connections [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $connections
 }
 
 # Cells that the repair added or resized are legalized, every other cell holding its place.
@@ -137,7 +148,7 @@ proc tmn_eco_place {before} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
       lappend changed $inst
     } else {
       $inst setPlacementStatus LOCKED
@@ -157,9 +168,13 @@ proc tmn_eco_place {before} {
 
 # The wires of every net on a changed cell go, and so do those of the nets on the cells that abut
 # a changed cell in its row, whose pins can lose their access points to the new neighbour
-# (DRT-1231 on untouched nets); the router lays them again along their guides. This does not
-# cover every net that the router may have to lay again: see tmn_route_session.
-proc tmn_eco_unroute {changed} {
+# (DRT-1231 on untouched nets); the router lays them again along their guides. So do the wires of
+# every net that moved to another pin of a cell whose master stayed (before: tmn_eco_snapshot):
+# the setup repair swaps the inputs of commutative cells, and a kept wire then ends at the old pin.
+# In runs 023 and 024 that broke the ECO's route (DRT-0206, "1 pin not visited" on net9053 and
+# _087307_, whose AND2x4 sinks _240764_ and _240791_ had their A and B inputs swapped, RSZ-0043).
+# This does not cover every net that the router may have to lay again: see tmn_route_session.
+proc tmn_eco_unroute {changed before} {
   set block [ord::get_db_block]
   set cells {}
   foreach inst $changed { dict set cells [$inst getName] $inst }
@@ -186,6 +201,25 @@ proc tmn_eco_unroute {changed} {
       dict set nets [$net getName] $net
     }
   }
+  set rewired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] || ![dict exists $before $name]} continue
+    set was [lindex [dict get $before $name] 1]
+    set now [tmn_eco_connections $inst]
+    if {$was eq $now} continue
+    incr rewired
+    foreach connections [list $was $now] {
+      dict for {pin net_name} $connections {
+        if {[dict exists $was $pin] && [dict exists $now $pin]
+            && [dict get $was $pin] eq [dict get $now $pin]} continue
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $net_name $net
+        }
+      }
+    }
+  }
   set unrouted 0
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -194,7 +228,7 @@ proc tmn_eco_unroute {changed} {
       incr unrouted
     }
   }
-  utl::info FLW 951 "ECO: wires of $unrouted nets removed, on [llength $changed] changed cells and [expr {[dict size $cells] - [llength $changed]}] cells beside them."
+  utl::info FLW 951 "ECO: wires of $unrouted nets removed, on [llength $changed] changed cells, [expr {[dict size $cells] - [llength $changed]}] cells beside them and $rewired cells with nets moved between their pins."
   return $unrouted
 }
 
