@@ -91,19 +91,21 @@ define TMN_DB_STAGE
 endef
 
 # Timing ECO on the routed database, one step a script (flow/tmn/routed.tcl holds what they share):
-# nets that bear an instance's name renamed ahead of any extraction (eco_names.tcl); hold at the
-# clk_cfg registers with the fast corner alone and then the slow one (eco_cfg.tcl); hold at the
-# input ports in the shift mode (eco_shift.tcl); the repair with both corners (eco.tcl); the route
-# of what the repairs unrouted, or of the whole design if that fails (eco_route.tcl); the
-# threshold-voltage pass on the routed result (eco_vt.tcl). When the route had to lay the whole
-# design again, the repairs had been judged on wires that are gone (run 024: hold -27.3 ps at FF
-# and 146 slew misses after its full route), so the repairs, the route and the pass run a second
-# time on the new wires (the steps marked @again).
-TMN_ECO_REPAIR = flow/tmn/eco_cfg.tcl=fast flow/tmn/eco_cfg.tcl=slow flow/tmn/eco_shift.tcl=slow+fast \
-  flow/tmn/eco.tcl=slow+fast flow/tmn/eco_route.tcl=slow flow/tmn/eco_vt.tcl=slow+fast
+# nets that bear an instance's name renamed ahead of any extraction (eco_names.tcl); register clock
+# pins outside the clock limits hung on another net of their branch of the tree (eco_clock.tcl);
+# hold at the clk_cfg registers with the fast corner alone and then the slow one (eco_cfg.tcl);
+# hold at the input ports in the shift mode (eco_shift.tcl); the repair with both corners
+# (eco.tcl); the route of what the steps unrouted, or of the whole design if that fails
+# (eco_route.tcl); the threshold-voltage pass on the routed result (eco_vt.tcl). When the route
+# had to lay the whole design again, the repairs had been judged on wires that are gone (run 024:
+# hold -27.3 ps at FF and 146 slew misses after its full route), so the steps from the clock step
+# on run a second time on the new wires (the steps marked @again).
+TMN_ECO_REPAIR = flow/tmn/eco_clock.tcl=slow flow/tmn/eco_cfg.tcl=fast flow/tmn/eco_cfg.tcl=slow \
+  flow/tmn/eco_shift.tcl=slow+fast flow/tmn/eco.tcl=slow+fast flow/tmn/eco_route.tcl=slow \
+  flow/tmn/eco_vt.tcl=slow+fast
 TMN_ECO_STEPS = flow/tmn/eco_names.tcl=slow $(TMN_ECO_REPAIR) $(addsuffix @again,$(TMN_ECO_REPAIR))
 eco: route
-	$(call TMN_DB_STAGE,5_2_route,eco,$(TMN_ECO_STEPS),flow/tmn/hold_scope.tcl flow/tmn/routed.tcl)
+	$(call TMN_DB_STAGE,5_2_route,eco,$(TMN_ECO_STEPS),flow/tmn/hold_scope.tcl flow/tmn/routed.tcl flow/tmn/clock_tree.tcl)
 
 # CI: through global placement, which ends with the scan stitch and the placement checks. The
 # stage reports are left out, and after the first floorplan step only the slow corner's Liberty

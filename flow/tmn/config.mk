@@ -121,6 +121,18 @@ export TMN_VT_MARGIN_PS ?= 5
 export TMN_VT_ROUNDS ?= 8
 export TMN_VT_PATHS ?= 500
 export HOLD_SLACK_MARGIN ?= 10
+# The ECO's clock step (flow/tmn/eco_clock.tcl), at SS: port registers within the sign-off's 5% of
+# the period from the register mean, less a margin for the route that lays their nets again;
+# clock slew at SS under 60 ps (TT's limit), since SS read 105.5 ps where TT read 100.8 on run
+# 024's worst clock pin; a register's new net has a pin within the reach, takes at most
+# TMN_ECO_CLOCK_MAX_ADDED moved pins and has at most TMN_ECO_CLOCK_MAX_PINS pins with them (the
+# builder's leaves of tree F hold up to 27).
+export TMN_PORT_WINDOW_PCT ?= 5
+export TMN_ECO_CLOCK_MARGIN_PS ?= 10
+export TMN_ECO_CLOCK_SLEW_PS ?= 55
+export TMN_ECO_CLOCK_REACH_UM ?= 40
+export TMN_ECO_CLOCK_MAX_PINS ?= 32
+export TMN_ECO_CLOCK_MAX_ADDED ?= 6
 # Slew and capacitance are repaired on estimated wires with 20% to spare. In run 012 the tree
 # step's repair found 14 slew violations on placement parasitics, and sign-off found 2,291 pins
 # over the 320 ps slew limit at SS on the routed layout (BUFx2 stages of fanout 10 in the register
