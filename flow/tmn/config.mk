@@ -166,4 +166,8 @@ export MAX_ROUTING_LAYER = M7
 # at 46.9 GB, with swap, on a 47 GB machine. So no other large job can run beside it whatever the
 # count, and 12 of the 15 cores go to it, leaving three to small jobs such as CI.
 export TMN_ROUTE_THREADS ?= 12
+# Routes of the ECO's changed nets after the first, each with the wires of the cells and nets that
+# the failed routes named removed as well, before the ECO routes the whole design again
+# (flow/tmn/eco_route.tcl)
+export TMN_ECO_ROUTE_RETRIES ?= 2
 export PRE_DETAIL_ROUTE_TCL = $(TMN_FLOW)/route_threads.tcl

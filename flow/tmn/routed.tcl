@@ -278,7 +278,7 @@ proc tmn_rename_clashing_nets {} {
 # the router will break cannot be told ahead of the route, so when the route fails, the stage
 # routes the whole design again from the repaired database, as the flow's own detailed route does
 # (1 h 49 min at 12 threads on run 023).
-proc tmn_route_session {input output mode} {
+proc tmn_route_session {input output mode {unroute_insts {}} {unroute_nets {}}} {
   set script $output.tcl
   set file [open $script w]
   puts $file "source {$::env(TMN_FLOW)/routed.tcl}"
@@ -289,6 +289,8 @@ proc tmn_route_session {input output mode} {
   odb::dbWire_destroy [$net getWire]
 }
 source $::env(FASTROUTE_TCL)}
+  } else {
+    puts $file [list tmn_unroute_named $unroute_insts $unroute_nets]
   }
   puts $file {set unrouted [tmn_unrouted_nets]
 utl::info FLW 952 "ECO: $unrouted nets to route."
@@ -298,10 +300,73 @@ if {$unrouted} {
 }}
   puts $file "write_db {$output}"
   close $file
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(TMN_ROUTE_THREADS) $script \
-    >@ stdout 2>@ stderr
-  if {![file exists $output]} {
-    error "no routed database was written to $output"
+  set log $output.log
+  file delete $log
+  set failed [catch {
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(TMN_ROUTE_THREADS) $script \
+      2>@1 | tee $log >@ stdout
+  } message]
+  if {$failed || ![file exists $output]} {
+    error "no routed database was written to $output ($message)"
+  }
+}
+
+# Cells and nets that a failed route of the ECO names in its log: pins without an access point
+# (DRT-1231) and nets with a pin that no wire reaches (DRT-0206). Returns {insts nets}.
+proc tmn_route_failures {log} {
+  set insts {}
+  set nets {}
+  if {![file exists $log]} { return [list $insts $nets] }
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> inst]} {
+      dict set insts $inst 1
+    } elseif {[regexp {^Error: (\S+) \d+ pins? not visited} $line -> net]} {
+      dict set nets $net 1
+    } elseif {[regexp {checkConnectivity break, net (\S+)} $line -> net]} {
+      dict set nets $net 1
+    }
+  }
+  close $file
+  return [list [dict keys $insts] [dict keys $nets]]
+}
+
+# The wires of the named nets go, and those of every signal net on the named cells. As
+# 'signoff help closing' records for DRT-1231 on nets that an ECO did not touch, the route then
+# runs clean once those nets are laid again.
+proc tmn_unroute_named {insts nets} {
+  set block [ord::get_db_block]
+  set named {}
+  foreach name $insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::warn FLW 955 "ECO route: no cell $name in the database."
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set named [$net getName] $net
+      }
+    }
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::warn FLW 956 "ECO route: no net $name in the database."
+      continue
+    }
+    dict set named $name $net
+  }
+  set unrouted 0
+  dict for {name net} $named {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  if {[llength $insts] || [llength $nets]} {
+    utl::info FLW 957 "ECO route: wires of $unrouted nets removed, on [llength $insts] cells and [llength $nets] nets that a failed route named."
   }
 }
 
