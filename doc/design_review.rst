@@ -12,8 +12,9 @@ of the specification or of the integration notes, and no requirement was relaxed
 for them. R15 was found by the testbench, and R16 to R19 by the layout runs; their
 fixes are in the RTL alone, and R19's also in the functional constraints. R20 to R24
 were found by reading the flow and the records of runs 013 to 018 against the
-sign-off results, R25 from the figures of runs 019 and 022, and R26 from run
-023's routed parasitics; their fixes are in the flow.
+sign-off results, R25 from the figures of runs 019 and 022, R26 from run
+023's routed parasitics, and R27 and R28 from the databases and sign-off of run
+024; their fixes are in the flow.
 
 The status of a case is the result of the tests and runs named in its last
 column. Bench runs are named by their ``+test=`` argument, and model tests by
@@ -280,9 +281,10 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        setup is repaired again after hold.
      - run 023: the route of 2,715 nets stopped after its third iteration
        (DRT-0206, three nets that kept their wires each left with a pin
-       unreached, 15 to 50 um from any changed cell: a fault of the router's
-       connectivity on kept wires, not of the unrouting). Run 024: figures in
-       its record
+       unreached). Run 024: the same on two of those nets, and the fallback
+       routed the whole design again; the cause is R27. Since run 025 the
+       repairs, the route and the threshold-voltage pass run a second time
+       after a full route (the ``@again`` steps of ``make eco``)
    * - R22
      - The worst setup path of run 015 was 25 repeaters in series on a
        histogram write-mask net: the placement's slew repair judged each
@@ -356,6 +358,37 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        parasitics ahead of the ECO's repair -25.30 ps, TNS -116.61 ps,
        against -25.30 and -116.56 in run 023 (the mask paths were not the
        worst). Not covered: a run from placement with the renamed trees
+   * - R27
+     - The ECO's route stopped with DRT-0206 in runs 023 and 024: ``net9053``
+       and ``_087307_`` kept their wires while the setup repair had swapped
+       the A and B inputs of the AND2x4 cells that they reach (RSZ-0043), so
+       each wire ended at the pin that the net had left. The ECO removed the
+       wires of nets on added, resized and neighbouring cells only.
+     - high
+     - The ECO's snapshot holds each cell's connections as well as its
+       master, and a net that moved between the pins of a kept cell loses
+       its wires with the net that took its place (``flow/tmn/routed.tcl``,
+       ``tmn_eco_unroute``).
+     - a scratch probe on run 024's step-4 database: no net unrouted without
+       a change, both nets of ``_240764_`` unrouted after its A and B inputs
+       were swapped by hand; run 025's route (its record)
+   * - R28
+     - The routed tree still missed sign-off's clock limits after the tree
+       work of R20: on run 024 port registers up to 84.7 ps after the
+       register mean at SS (limit 47.15) and clock slew up to 100.8 ps at TT
+       at 14 pins (limit 60), on branches that the routes laid differently
+       from the tree step's estimate (run 023, the same tree: 53.7 ps).
+     - medium
+     - The ECO's first repair step hangs each port register beyond the
+       window, less a 10 ps margin, and each clock pin with a slow edge, on
+       a nearby net of its own branch of the routed tree whose pins see the
+       clock near the mean, at most six moved pins a net
+       (``flow/tmn/eco_clock.tcl``); the hold and setup repairs follow it.
+     - run 025's clock step on run 024's layout: 94 port registers from
+       37.3 to 88.8 ps after the mean at SS to between -9.7 and +14.0 ps on
+       their new nets' nearest pins, and 14 clock pins from 67.2 to 105.5 ps
+       of slew to at most 26.9 ps there (108 pins, 48 clock nets routed
+       again); sign-off ``clocks`` on run 025 (its record)
 
 The same readings found these parts of the plan sound: the 32-cycle stage sum,
 the curve and histogram capacity per lane, one bank read per pixel per lane, the

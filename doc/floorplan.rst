@@ -241,7 +241,13 @@ mended, at the nets above its leaves.
 
 Port registers, whose budgets are counted from the register mean, may be at most 5%
 of the period (47 ps) from it at sign-off. The tree meets that as built (all 386
-within 40 ps), so no register is moved after the build. After the tree is built the
+within 40 ps), so no register is moved after the build. The routes then lay the
+clock nets differently from the tree step's estimate (run 024: port registers up to
+84.7 ps after the mean at SS, and 14 clock pins over 60 ps of slew at TT), so the
+timing ECO's first repair step (``flow/tmn/eco_clock.tcl``) hangs each port register
+beyond the window, less 10 ps, and each clock pin with too slow an edge, on a nearby
+net of its own branch whose pins see the clock nearer the mean; the ECO's hold and
+setup repairs follow it, and its route lays those nets again. After the tree is built the
 step stops if any memory or gate clock pin is behind a gate. The SDC is read again,
 so that the port budgets follow the real clock arrival, and slew and setup are
 repaired with the slow corner alone.

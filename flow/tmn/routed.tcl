@@ -304,7 +304,7 @@ if {$unrouted} {
   file delete $log
   set failed [catch {
     exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(TMN_ROUTE_THREADS) $script \
-      2>@1 | tee $log >@ stdout
+      |& tee $log >@ stdout
   } message]
   if {$failed || ![file exists $output]} {
     error "no routed database was written to $output ($message)"
