@@ -273,18 +273,22 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        stalled at 737 violations (run 017), the nets that kept their wires
        having lost their guides.
      - high
-     - The ECO is a stage of ``make final`` in seven steps; every net keeps
+     - The ECO is a stage of ``make final`` in eight steps; every net keeps
        its guides, the nets on cells beside a changed cell are laid again
-       too, and the route runs in a session of its own that routes the whole
-       design again if the incremental route fails. The repairs time the nets
-       that they make on placement estimates beside the routed SPEF, and
-       setup is repaired again after hold.
+       too, and the route runs in a session of its own. A failed route is
+       tried again, up to twice, with the nets that it named (DRT-1231,
+       DRT-0206) unrouted as well, and only then is the whole design
+       routed again. The repairs time the nets that they make on placement
+       estimates beside the routed SPEF, and setup is repaired again after
+       hold.
      - run 023: the route of 2,715 nets stopped after its third iteration
        (DRT-0206, three nets that kept their wires each left with a pin
        unreached). Run 024: the same on two of those nets, and the fallback
        routed the whole design again; the cause is R27. Since run 025 the
        repairs, the route and the threshold-voltage pass run a second time
-       after a full route (the ``@again`` steps of ``make eco``)
+       after a full route (the ``@again`` steps of ``make eco``). Run 025:
+       DRT-1231 on two untouched scan-enable pins in the third iteration;
+       the retry's figures in its record
    * - R22
      - The worst setup path of run 015 was 25 repeaters in series on a
        histogram write-mask net: the placement's slew repair judged each

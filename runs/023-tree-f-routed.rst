@@ -191,3 +191,12 @@ middle of an ECO flow). The retry routed clean because those nets had no wires l
 neighbours' nets were unrouted. Which nets the router will break cannot be told ahead of a
 route, so the ECO now routes in a session of its own and routes the whole design again if the
 incremental route fails (run 024).
+
+Run 025's reading of run 024's databases found that reading wrong in turn. Both nets that the
+router named in runs 023 and 024 (``net9053`` and ``_087307_``) run into AND2x4 cells whose A
+and B inputs the ECO's setup repair had swapped (RSZ-0043). The cells kept their masters and
+places, so the ECO did not remove those nets' wires, and each wire still ended at the old pin,
+the one that the router reported as not visited. The fault was the ECO's unrouting rule, which
+looked at masters only; it now removes the wires of any net that moved between a kept cell's
+pins (design review R27). The third net of this run's failure was not read again.
+
