@@ -167,9 +167,13 @@ dict for {name fault} $faults {
     if {$moved_here >= $::env(TMN_ECO_CLOCK_MAX_ADDED)
         || [llength $pins] + $moved_here >= $::env(TMN_ECO_CLOCK_MAX_PINS)} continue
     if {$port} {
-      # a port register goes where its clock comes nearest the mean
+      # a port register goes inside the window, where its clock comes nearest its own arrival:
+      # the paths into and out of it were repaired on that arrival, and each picosecond it moves
+      # earlier is lost by the input paths into it (run 025: port registers moved from up to
+      # 88.8 ps after the mean to within 14 ps of it took setup on rst_n's paths from -18.3 to
+      # -37.3 ps). The window's margin covers the load that the moved pins add to the new net.
       if {abs($new_arrival - $mean) > $window} continue
-      set cost [expr {abs($new_arrival - $mean)}]
+      set cost [expr {abs($new_arrival - $arrival)}]
     } else {
       # any other register keeps its arrival as nearly as it can
       if {abs($new_arrival - $mean) > abs($arrival - $mean) + 20.0 && abs($new_arrival - $arrival) > 20.0} continue
