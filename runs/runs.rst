@@ -248,3 +248,13 @@ are beside this table.
      - 0 router violations after six iterations of the whole design's route; the incremental route stopped with DRT-0206 after its fourth
      -
      - ``024-eco-in-steps.rst``
+   * - 025
+     - f9fdff7 (frozen)
+     - run 024's final routed database through the ECO's second round (commits e35e025 to d8f69d2): the clock step, the hold repairs and the main repair; the route of the changed nets stopped with DRT-1231 in its third iteration, and its retry was cut off with the machine in its first
+     - -18.3 before the repairs, -37.3 after them (both corners, on ``rst_n``'s paths into moved port registers)
+     - -260 after the repairs
+     - 806 hold buffers in the main repair, 16 in the hold steps before it, hold met in each step's scope
+     - none
+     - not routed
+     -
+     - ``025-eco-second-round.rst``
