@@ -288,7 +288,8 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        repairs, the route and the threshold-voltage pass run a second time
        after a full route (the ``@again`` steps of ``make eco``). Run 025:
        DRT-1231 on two untouched scan-enable pins in the third iteration;
-       the retry's figures in its record
+       its retry was cut off with the machine in its first iteration. Run
+       026: the route of the ECO on a new layout (its record)
    * - R22
      - The worst setup path of run 015 was 25 repeaters in series on a
        histogram write-mask net: the placement's slew repair judged each
@@ -375,7 +376,8 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        ``tmn_eco_unroute``).
      - a scratch probe on run 024's step-4 database: no net unrouted without
        a change, both nets of ``_240764_`` unrouted after its A and B inputs
-       were swapped by hand; run 025's route (its record)
+       were swapped by hand; the ECO's route in run 026 (its record; run
+       025's was cut off before it ended)
    * - R28
      - The routed tree still missed sign-off's clock limits after the tree
        work of R20: on run 024 port registers up to 84.7 ps after the
@@ -386,13 +388,17 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
      - The ECO's first repair step hangs each port register beyond the
        window, less a 10 ps margin, and each clock pin with a slow edge, on
        a nearby net of its own branch of the routed tree whose pins see the
-       clock near the mean, at most six moved pins a net
-       (``flow/tmn/eco_clock.tcl``); the hold and setup repairs follow it.
+       clock inside the window, a port register as near its own arrival as
+       the window allows (since 61e31d6; moved to the mean in run 025, the
+       port registers took ``rst_n``'s setup from -18.3 to -37.3 ps), at
+       most six moved pins a net (``flow/tmn/eco_clock.tcl``); the hold and
+       setup repairs follow it.
      - run 025's clock step on run 024's layout: 94 port registers from
        37.3 to 88.8 ps after the mean at SS to between -9.7 and +14.0 ps on
        their new nets' nearest pins, and 14 clock pins from 67.2 to 105.5 ps
        of slew to at most 26.9 ps there (108 pins, 48 clock nets routed
-       again); sign-off ``clocks`` on run 025 (its record)
+       again; run 025 was cut off before its route, so sign-off ``clocks``
+       has not judged the step); sign-off ``clocks`` on run 026 (its record)
 
 The same readings found these parts of the plan sound: the 32-cycle stage sum,
 the curve and histogram capacity per lane, one bank read per pixel per lane, the

@@ -246,7 +246,9 @@ clock nets differently from the tree step's estimate (run 024: port registers up
 84.7 ps after the mean at SS, and 14 clock pins over 60 ps of slew at TT), so the
 timing ECO's first repair step (``flow/tmn/eco_clock.tcl``) hangs each port register
 beyond the window, less 10 ps, and each clock pin with too slow an edge, on a nearby
-net of its own branch whose pins see the clock nearer the mean; the ECO's hold and
+net of its own branch whose pins see the clock inside that window, as near the register's
+own arrival as the window allows (a port register moved to the mean takes as much setup from
+the input paths into it: run 025, ``rst_n`` from -18.3 to -37.3 ps); the ECO's hold and
 setup repairs follow it, and its route lays those nets again. After the tree is built the
 step stops if any memory or gate clock pin is behind a gate. The SDC is read again,
 so that the port budgets follow the real clock arrival, and slew and setup are
