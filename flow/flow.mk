@@ -55,7 +55,8 @@ final: eco
 # corners loaded (slow+fast for both); it reads the database TMN_STAGE_INPUT and writes
 # TMN_STAGE_OUTPUT, each step reading what the one before wrote. A step written SCRIPT=CORNERS@again
 # runs only if a step before it in the same run left a marker STEM_NAME_INDEX.full (the ECO's route
-# writes one when it had to route the whole design again); otherwise its input passes on unchanged.
+# writes one when it had to route the whole design again, the ECO's check when the result misses a
+# limit); otherwise its input passes on unchanged.
 # A flow result newer than the stage's last run is kept as STEM_pre_NAME.odb, which the first step
 # reads, so that the stage runs again from the same start whenever its scripts or the FILES they
 # source change; the stamp STEM_NAME.done holds their checksum. The last step's database is copied
@@ -96,13 +97,16 @@ endef
 # hold at the clk_cfg registers with the fast corner alone and then the slow one (eco_cfg.tcl);
 # hold at the input ports in the shift mode (eco_shift.tcl); the repair with both corners
 # (eco.tcl); the route of what the steps unrouted, or of the whole design if that fails
-# (eco_route.tcl); the threshold-voltage pass on the routed result (eco_vt.tcl). When the route
+# (eco_route.tcl); the threshold-voltage pass on the routed result (eco_vt.tcl); a check of the
+# result against the timing and clock limits at each corner alone (eco_check.tcl). When the route
 # had to lay the whole design again, the repairs had been judged on wires that are gone (run 024:
-# hold -27.3 ps at FF and 146 slew misses after its full route), so the steps from the clock step
-# on run a second time on the new wires (the steps marked @again).
+# hold -27.3 ps at FF and 146 slew misses after its full route), and when the check finds a miss
+# the route has laid the repaired nets otherwise than their estimates (run 026: six port registers
+# and one hold check at FF); either way the steps from the clock step on run a second time on the
+# new wires (the steps marked @again).
 TMN_ECO_REPAIR = flow/tmn/eco_clock.tcl=slow flow/tmn/eco_cfg.tcl=fast flow/tmn/eco_cfg.tcl=slow \
   flow/tmn/eco_shift.tcl=slow+fast flow/tmn/eco.tcl=slow+fast flow/tmn/eco_route.tcl=slow \
-  flow/tmn/eco_vt.tcl=slow+fast
+  flow/tmn/eco_vt.tcl=slow+fast flow/tmn/eco_check.tcl=slow flow/tmn/eco_check.tcl=fast
 TMN_ECO_STEPS = flow/tmn/eco_names.tcl=slow $(TMN_ECO_REPAIR) $(addsuffix @again,$(TMN_ECO_REPAIR))
 eco: route
 	$(call TMN_DB_STAGE,5_2_route,eco,$(TMN_ECO_STEPS),flow/tmn/hold_scope.tcl flow/tmn/routed.tcl flow/tmn/clock_tree.tcl)

@@ -126,11 +126,18 @@ export HOLD_SLACK_MARGIN ?= 10
 # clock slew at SS under 60 ps (TT's limit), since SS read 105.5 ps where TT read 100.8 on run
 # 024's worst clock pin; a register's new net has a pin within the reach, takes at most
 # TMN_ECO_CLOCK_MAX_ADDED moved pins and has at most TMN_ECO_CLOCK_MAX_PINS pins with them (the
-# builder's leaves of tree F hold up to 27).
+# builder's leaves of tree F hold up to 27). The margin is 15 ps: on run 026's ECO the clock at
+# the moved registers came 6 to 17 ps later on the routed nets than on the placement estimate
+# of the same nets. Only a port register beyond the limit less TMN_ECO_CLOCK_TRIGGER_PS moves
+# (the margin of run 026), so that those just outside the narrower window keep their wires. A
+# port register that finds no net within the reach looks up to
+# TMN_ECO_CLOCK_PORT_REACH_UM away.
 export TMN_PORT_WINDOW_PCT ?= 5
-export TMN_ECO_CLOCK_MARGIN_PS ?= 10
+export TMN_ECO_CLOCK_MARGIN_PS ?= 15
+export TMN_ECO_CLOCK_TRIGGER_PS ?= 10
 export TMN_ECO_CLOCK_SLEW_PS ?= 55
 export TMN_ECO_CLOCK_REACH_UM ?= 40
+export TMN_ECO_CLOCK_PORT_REACH_UM ?= 60
 export TMN_ECO_CLOCK_MAX_PINS ?= 32
 export TMN_ECO_CLOCK_MAX_ADDED ?= 6
 # Slew and capacitance are repaired on estimated wires with 20% to spare. In run 012 the tree

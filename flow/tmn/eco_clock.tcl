@@ -1,8 +1,9 @@
 # Clock step of the ECO (make eco), ahead of its hold repairs, with the slow corner loaded: register
 # clock pins that the routed tree leaves outside the clock limits are hung on another net of their
 # own branch of the tree, near them, whose pins see the clock where the limit wants it:
-# - a port register (flow/tmn/clock_tree.tcl, tmn_port_registers) on clk_core clocked more than
-#   TMN_PORT_WINDOW_PCT of the period, less TMN_ECO_CLOCK_MARGIN_PS, from the register mean;
+# - a port register (flow/tmn/clock_tree.tcl, tmn_port_registers, and the ends of the scan chains,
+#   tmn_eco_port_registers below) on clk_core clocked more than TMN_PORT_WINDOW_PCT of the period,
+#   less TMN_ECO_CLOCK_MARGIN_PS, from the register mean;
 # - a register clock pin whose edge is slower than TMN_ECO_CLOCK_SLEW_PS.
 # The limits are sign-off's: port registers within 5% of the period of the mean at every corner,
 # and clock slew at most 60 ps at TT. The slow corner gives the widest spread of arrivals, and a
@@ -13,7 +14,10 @@
 # SS (the interrupt registers of u_regs, on a leaf behind clknet_5_12_0_clk_regs, which the
 # design's full route had laid again) and 14 clock pins over 60 ps at TT, one of them at 100.8.
 # A pin's new net is chosen by the arrival and slew that the routed parasitics give at that
-# net's pin nearest to the register, within TMN_ECO_CLOCK_REACH_UM, and a net takes at most
+# net's pin nearest to the register (for a port register, at the latest of its pins; see
+# tmn_eco_clock_candidate), within TMN_ECO_CLOCK_REACH_UM or, for a port register that finds no
+# net there, TMN_ECO_CLOCK_PORT_REACH_UM (run 026 left three port registers 51 to 52 ps after the
+# mean at SS, as no net qualified within 40 um of them), and a net takes at most
 # TMN_ECO_CLOCK_MAX_ADDED moved pins, since their load delays the net's own pins (in a trial on
 # run 024 without that bound, 11 registers went onto one net above the leaves). The candidates
 # are the nets of the same branch (from the same gate or port, through clock buffers alone, with
@@ -91,17 +95,43 @@ proc tmn_clock_branch {root} {
   return $nets
 }
 
+# Port registers as sign-off counts them, the registers on paths to and from the ports that the
+# functional SDC constrains: those of tmn_port_registers, which the tree builder balances, and the
+# first and last register of each scan chain, on scan_in and scan_out, which have port budgets in
+# the functional mode too. Run 026's sign-off found the first register of chain 1 61.7 ps after
+# the mean at SS, where this step had not looked.
+proc tmn_eco_port_registers {} {
+  set registers {}
+  foreach inst [tmn_port_registers] { dict set registers [$inst getName] $inst }
+  foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} { dict set registers [$inst getName] $inst }
+  }
+  foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} { dict set registers [$inst getName] $inst }
+  }
+  return [dict values $registers]
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set period [get_property [get_clocks clk_core] period]
 set window [expr {$::env(TMN_PORT_WINDOW_PCT) / 100.0 * $period - $::env(TMN_ECO_CLOCK_MARGIN_PS)}]
+# a port register moves when it lies beyond the limit less TMN_ECO_CLOCK_TRIGGER_PS, and then into
+# the narrower window: one just outside that window stays where it is, as its own net keeps its
+# wires unless another of its pins moves
+set trigger [expr {$::env(TMN_PORT_WINDOW_PCT) / 100.0 * $period - $::env(TMN_ECO_CLOCK_TRIGGER_PS)}]
 set slew_bar $::env(TMN_ECO_CLOCK_SLEW_PS)
 set reach [expr {$::env(TMN_ECO_CLOCK_REACH_UM) * $dbu}]
+set port_reach [expr {$::env(TMN_ECO_CLOCK_PORT_REACH_UM) * $dbu}]
 set mean [tmn_core_register_mean]
 
 # Clock pins outside the limits: name -> {iterm arrival slew port}
 set ports {}
-foreach inst [tmn_port_registers] { dict set ports [$inst getName] 1 }
+foreach inst [tmn_eco_port_registers] { dict set ports [$inst getName] 1 }
+utl::info FLW 964 "Clock step: [dict size $ports] port registers."
 set faults {}
 foreach pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -113,30 +143,28 @@ foreach pin [sta::all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   set slew [get_property $pin slew_max]
   set port [dict exists $ports [$inst getName]]
-  if {($port && abs($arrival - $mean) > $window) || $slew > $slew_bar} {
+  if {($port && abs($arrival - $mean) > $trigger) || $slew > $slew_bar} {
     dict set faults [$inst getName] [list $iterm $arrival $slew $port]
   }
 }
-utl::info FLW 960 [format "Clock step: register mean %.1f ps at SS; %d clock pins outside the limits (port registers beyond %.1f ps of the mean, or clock slew over %.1f ps)." \
-  $mean [dict size $faults] $window $slew_bar]
+utl::info FLW 960 [format "Clock step: register mean %.1f ps at SS; %d clock pins outside the limits (port registers beyond %.1f ps of the mean, or clock slew over %.1f ps); a moved port register goes within %.1f ps." \
+  $mean [dict size $faults] $trigger $slew_bar $window]
 
-set branches {}
-set added {}
-set touched {}
-set moved 0
-dict for {name fault} $faults {
-  lassign $fault iterm arrival slew port
-  set net [$iterm getNet]
-  lassign [tmn_clock_root $net] root parity
-  if {![dict exists $branches [$root getName]]} {
-    dict set branches [$root getName] [tmn_clock_branch $root]
-  }
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# The net of the branch that a clock pin of register net (at x, y, clocked at arrival, a port
+# register if port) goes to, with the clock that it is expected to see there, its slew and the
+# distance to the net's nearest pin; or "" if no net within limit qualifies. added counts the pins
+# that this step has hung on each net so far.
+#
+# A port register's clock on its new net is taken as the latest arrival and the slowest slew at any
+# pin of that net, not as those at the pin nearest to it. In run 026, u_regs.frames[9] went to a net
+# whose nearest pin saw the clock 25.3 ps after the mean, while others of its pins saw it 54 ps
+# after; that net gave pins away in the same step and was laid again, and sign-off found frames[9]
+# 55.8 ps after the mean. The same befell pair_rgb1[5] (+21.2 ps expected, +51.4 found).
+proc tmn_eco_clock_candidate {net parity nets x y limit arrival port added} {
+  global mean window slew_bar
   set best ""
   set best_cost 1e9
-  dict for {candidate_name candidate} [dict get $branches [$root getName]] {
+  dict for {candidate_name candidate} $nets {
     lassign $candidate candidate_net inverters pins
     if {$candidate_name eq [$net getName] || $inverters != $parity} continue
     # the memories' own clock nets stay as they are (flow/tmn/clock_tree.tcl)
@@ -156,12 +184,22 @@ dict for {name fault} $faults {
         set nearest_distance $distance
       }
     }
-    if {$nearest eq "" || $nearest_distance > $reach} continue
+    if {$nearest eq "" || $nearest_distance > $limit} continue
     set sta_pin [tmn_sta_pin $nearest]
     if {$sta_pin eq ""} continue
     set new_arrival [get_property $sta_pin arrival_max_rise]
     set new_slew [get_property $sta_pin slew_max]
-    if {$new_arrival eq "" || $new_slew > $slew_bar - 3.0} continue
+    if {$new_arrival eq ""} continue
+    if {$port} {
+      foreach pin_iterm $pins {
+        set other [tmn_sta_pin $pin_iterm]
+        if {$other eq ""} continue
+        set other_arrival [get_property $other arrival_max_rise]
+        if {$other_arrival ne "" && $other_arrival > $new_arrival} { set new_arrival $other_arrival }
+        set new_slew [expr {max($new_slew, [get_property $other slew_max])}]
+      }
+    }
+    if {$new_slew > $slew_bar - 3.0} continue
     set moved_here 0
     if {[dict exists $added $candidate_name]} { set moved_here [dict get $added $candidate_name] }
     if {$moved_here >= $::env(TMN_ECO_CLOCK_MAX_ADDED)
@@ -171,7 +209,8 @@ dict for {name fault} $faults {
       # the paths into and out of it were repaired on that arrival, and each picosecond it moves
       # earlier is lost by the input paths into it (run 025: port registers moved from up to
       # 88.8 ps after the mean to within 14 ps of it took setup on rst_n's paths from -18.3 to
-      # -37.3 ps). The window's margin covers the load that the moved pins add to the new net.
+      # -37.3 ps). The window's margin covers the load that the moved pins add to the new net
+      # and the difference between its old wires and those that the route lays again.
       if {abs($new_arrival - $mean) > $window} continue
       set cost [expr {abs($new_arrival - $arrival)}]
     } else {
@@ -180,9 +219,34 @@ dict for {name fault} $faults {
       set cost [expr {abs($new_arrival - $arrival)}]
     }
     if {$cost < $best_cost} {
-      set best [list $candidate_net $new_arrival $new_slew [expr {$nearest_distance / double($dbu)}]]
+      set best [list $candidate_net $new_arrival $new_slew [expr {$nearest_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
       set best_cost $cost
     }
+  }
+  return $best
+}
+
+set branches {}
+set added {}
+set touched {}
+set moved 0
+dict for {name fault} $faults {
+  lassign $fault iterm arrival slew port
+  set net [$iterm getNet]
+  lassign [tmn_clock_root $net] root parity
+  if {![dict exists $branches [$root getName]]} {
+    dict set branches [$root getName] [tmn_clock_branch $root]
+  }
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set reaches [list $reach]
+  if {$port} { lappend reaches $port_reach }
+  foreach limit $reaches {
+    set best [tmn_eco_clock_candidate $net $parity [dict get $branches [$root getName]] $x $y $limit \
+      $arrival $port $added]
+    if {$best ne ""} break
   }
   if {$best eq ""} {
     utl::warn FLW 961 [format "Clock step: no net of its branch near %s (clock at %.1f ps, %.1f ps from the mean, slew %.1f ps)." \
