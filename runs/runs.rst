@@ -258,3 +258,13 @@ are beside this table.
      - not routed
      -
      - ``025-eco-second-round.rst``
+   * - 026
+     - f9fdff7 (frozen)
+     - ``make signoff NUM_CORES=12`` from a clean clone (c19c1b6, brought to 61e31d6 during synthesis): every stage from synthesis through the ECO (incremental route, no second round), fill, the GDS, the project checks, the views and ``signoff run --record``, in 4 h 20 min
+     - -52.3 after the repair on global-route parasitics (both corners); -16.4 after the ECO (both corners); sign-off +4.7 at SS
+     - -43.5 after the ECO (both corners)
+     - 6,098 buffers after global routing (bound reached), 866 in the ECO; sign-off met at SS and TT, -0.65 at FF on one scan hop into a register that the ECO's clock step had moved
+     - none (1,359,514 um)
+     - 0 after the detailed route's seventh iteration and the ECO route's sixth; sign-off DRC and LVS passed
+     - 22,860 cells, 57.5% of the core with the memories
+     - ``026-make-signoff-current-flow.rst``

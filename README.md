@@ -100,19 +100,20 @@ comparison with the block's own timing passed (doc/integration.rst, Hand-off). T
 
 CI aims at 20 minutes. Clean clones with an empty HOME, step times in min:s:
 
-| step | 91da8bf | c5861bc | 1440504 | a7e9176 | ad4f1ab | ae3c883 | 84a15f4 |
-|---|---|---|---|---|---|---|---|
-| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 | 8:24 | 6:25 | 5:21 | 4:40 |
-| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 | 13:55 | 9:06 | 7:26 | 6:43 |
-| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 | 11:37 | 7:45 | 6:06 | 6:11 |
-| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 | 5:02 | 3:34 | 3:04 | 3:14 |
-| whole run | 43:49 | 41:33 | 30:35 | 30:34 | 20:26 | 16:36 | 16:09 |
+| step | 91da8bf | c5861bc | 1440504 | a7e9176 | ad4f1ab | ae3c883 | 84a15f4 | 61e31d6 |
+|---|---|---|---|---|---|---|---|---|
+| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 | 8:24 | 6:25 | 5:21 | 4:40 | 3:12 |
+| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 | 13:55 | 9:06 | 7:26 | 6:43 | 4:50 |
+| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 | 11:37 | 7:45 | 6:06 | 6:11 | 4:24 |
+| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 | 5:02 | 3:34 | 3:04 | 3:14 | 1:47 |
+| whole run | 43:49 | 41:33 | 30:35 | 30:34 | 20:26 | 16:36 | 16:09 | 11:03 |
 
 A clean clone of 9784217 with an empty HOME passed `.ci/run` in 29 min 40 s, beside a tree trial
 at eight threads, one of a7e9176 in 30 min 34 s, beside two runs at four threads each, one of
 ad4f1ab in 20 min 26 s, beside one run at eight threads, one of ae3c883 in 16 min 36 s,
 beside the timing ECO's repair steps at twelve threads, and one of 84a15f4 in 16 min 9 s, beside
-the same ECO steps of run 024 (for the last four the flow-half steps
+the same ECO steps of run 024, and one of 61e31d6 in 11 min 3 s on a new machine of the same
+kind, beside run 026's synthesis, placement and tree at twelve threads (for the last five the flow-half steps
 are sums of the tools' own elapsed times, the checks' time the rest of the half). The same
 commands took a third less time with less beside them, synthesis alone 9:06 against 13:55, so
 the times in this table measure the machine's load as much as CI's own work. At c5861bc the floorplan and placement stages after the first read only the slow corner's
@@ -121,7 +122,8 @@ net's driver instead of from every pin of the ungated clock net (453 s to 4 s st
 1440504 run shared the machine with a detailed route at eight threads. Synthesis is the longest
 step (7 to 15 minutes, ABC on one thread); a change of its settings would change the netlist that
 every layout run starts from, so it is left as it is. The 20-minute aim was met at
-ae3c883 (16 min 36 s) and 84a15f4 (16 min 9 s), each beside the ECO's repair steps; beside
+ae3c883 (16 min 36 s) and 84a15f4 (16 min 9 s), each beside the ECO's repair steps, and at
+61e31d6 (11 min 3 s) beside a layout run; beside
 heavier runs CI took 20 to 44 minutes.
 
 What is open, with the cause found so far (every open item of the last sign-off is in
