@@ -13,8 +13,8 @@ for them. R15 was found by the testbench, and R16 to R19 by the layout runs; the
 fixes are in the RTL alone, and R19's also in the functional constraints. R20 to R24
 were found by reading the flow and the records of runs 013 to 018 against the
 sign-off results, R25 from the figures of runs 019 and 022, R26 from run
-023's routed parasitics, and R27 and R28 from the databases and sign-off of run
-024; their fixes are in the flow.
+023's routed parasitics, R27 and R28 from the databases and sign-off of run
+024, and R29 from the sign-off of run 026; their fixes are in the flow.
 
 The status of a case is the result of the tests and runs named in its last
 column. Bench runs are named by their ``+test=`` argument, and model tests by
@@ -289,7 +289,9 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        after a full route (the ``@again`` steps of ``make eco``). Run 025:
        DRT-1231 on two untouched scan-enable pins in the third iteration;
        its retry was cut off with the machine in its first iteration. Run
-       026: the route of the ECO on a new layout (its record)
+       026, ``make signoff`` of the whole flow: the incremental route of
+       3,161 nets ended with 0 violations after its sixth iteration, with no
+       retry and no fallback, and sign-off's routing, DRC and LVS passed
    * - R22
      - The worst setup path of run 015 was 25 repeaters in series on a
        histogram write-mask net: the placement's slew repair judged each
@@ -300,8 +302,13 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
      - Buffer trees on nets that reach 16 or more memory pins, ahead of the
        placement's repair (``flow/tmn/mask_tree.tcl``).
      - ``scripts/repeater_chains.tcl`` (seen to fail on bad inputs); on run
-       013's placement the mask endpoints went from -26.0 to +586 ps. Not yet
-       run through a whole layout
+       013's placement the mask endpoints went from -26.0 to +586 ps. Run
+       026 took the trees through a whole layout to sign-off, with setup met
+       at every corner (+4.7 ps at SS, on ``rst_n``), and on its final
+       layout the script counted 145 chains of six or more repeaters on
+       timed paths (98 of them mostly hold buffers, on short paths), none on
+       a mask net; the worst, 11 repeaters on ``rst_n``'s trunk, is the
+       setup-critical path at +4.7 ps
    * - R23
      - Hold at ``clk_cfg`` registers was repaired nowhere, since OpenSTA mixes
        the corners' latency up to the divider gate when both are loaded, so
@@ -376,8 +383,9 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        ``tmn_eco_unroute``).
      - a scratch probe on run 024's step-4 database: no net unrouted without
        a change, both nets of ``_240764_`` unrouted after its A and B inputs
-       were swapped by hand; the ECO's route in run 026 (its record; run
-       025's was cut off before it ended)
+       were swapped by hand. Run 026: the ECO's incremental route of 3,161
+       nets met no DRT-0206 and ended with 0 violations (run 025's was cut
+       off before it ended)
    * - R28
      - The routed tree still missed sign-off's clock limits after the tree
        work of R20: on run 024 port registers up to 84.7 ps after the
@@ -397,8 +405,37 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        37.3 to 88.8 ps after the mean at SS to between -9.7 and +14.0 ps on
        their new nets' nearest pins, and 14 clock pins from 67.2 to 105.5 ps
        of slew to at most 26.9 ps there (108 pins, 48 clock nets routed
-       again; run 025 was cut off before its route, so sign-off ``clocks``
-       has not judged the step); sign-off ``clocks`` on run 026 (its record)
+       again; run 025 was cut off before its route). Run 026's sign-off:
+       clock slew met (50.2 ps at TT at worst, from 100.8); port registers
+       6 of 307 over 47.15 ps (worst 61.7 ps at SS, from 84.7 with 11 over),
+       for the causes in R29
+   * - R29
+     - After run 026's ECO, sign-off found six port registers 51 to 62 ps
+       from the register mean (limit 47.15) and one hold check at FF 0.65 ps
+       short. The ECO's clock step took its port registers from the tree
+       builder, which leaves out the scan chains' ends (``scan_in`` and
+       ``scan_out`` have port budgets in the functional mode, and the first
+       register of chain 1 was the worst); it judged a moved register's new
+       net at that net's nearest pin on its old wires, while the route then
+       put the moved registers' clock 6 to 17 ps later than the placement
+       estimate that the repairs after it used; and three input registers
+       found no net within 40 um. The late clock at a moved register is
+       also what left the hold check short: the hold repair had timed it on
+       the estimate.
+     - high
+     - Since 2f611c0 the clock step counts the scan chains' ends, judges a
+       port register's new net by its latest pin, moves a port register
+       beyond 10 ps inside the limit to 15 ps inside it, and looks up to
+       60 um for one that finds no net nearer (``flow/tmn/eco_clock.tcl``).
+       A last step reads the ECO's routed result at each corner alone and,
+       when setup, hold, a port register's clock or clock slew misses,
+       runs the ECO's steps again on the new wires
+       (``flow/tmn/eco_check.tcl``, the ``@again`` steps).
+     - the check, run on run 026's ECO result, flagged 10 port registers at
+       SS and hold -0.6 ps with 6 port registers at FF, as sign-off had
+       (seen to fail on that input); re-timing run 026's databases showed
+       the 6 to 17 ps (run 026's record). Run 027: the changed ECO on run
+       026's routed layout, through sign-off
 
 The same readings found these parts of the plan sound: the 32-cycle stage sum,
 the curve and histogram capacity per lane, one bank read per pixel per lane, the
