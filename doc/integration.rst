@@ -265,9 +265,9 @@ the tool that takes it. ``make signoff`` runs it after the project's own checks.
 views are made at SS, TT and FF, each with the platform's Liberty for the flow's
 threshold-voltage flavours and the memories' typical-only views.
 
-The figures in this section come from ``make views`` on a copy of run 015's final database (its
-router output through the mended threshold-voltage pass) and from sign-off on run 015. Run 015 is
-not signed off, so they describe that database only.
+The figures in this section come from ``make views`` and sign-off in run 026, ``make signoff``
+on a clean clone of commit 61e31d6. Run 026 is not signed off (one hold check at FF 0.65 ps
+short, six port registers outside the clock window), so they describe that database only.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +292,7 @@ not signed off, so they describe that database only.
    * - netlist
      - ``tmn_top.v``, ``tmn_top.pg.v``
      - Verilog of the final database without and with supply pins. Fill, tap and decap cells are
-       left out. The netlist with supply pins links with the kit's LEFs, and none of its 158,558
+       left out. The netlist with supply pins links with the kit's LEFs, and none of its 159,993
        instances has an open supply pin.
    * - SPEF
      - ``tmn_top.SS.spef``, ``tmn_top.TT.spef``, ``tmn_top.FF.spef``
@@ -309,7 +309,7 @@ not signed off, so they describe that database only.
        centre in um.
 
 The memory plan (:doc:`memory_plan`) lists every macro instance with its shape and its place in
-run 015's final database. ``scripts/check_withdrawn.py`` finds no 256x128 shape in that run's
+run 026's final database. ``scripts/check_withdrawn.py`` finds no 256x128 shape in that run's
 synthesized and final netlists or in its GDS.
 
 Abstract, pins and power
@@ -357,7 +357,7 @@ be counted twice. It has no derate either, so the chip applies its own OCV to it
 appear in it as plain pins.
 
 The model carries only the late clock-to-output of each output. The earliest arrival at an
-output can come up to 40 ps sooner (33.5 ps measured at SS), so the chip must keep 40 ps of hold
+output can come up to 40 ps sooner (32.9 ps measured at SS in run 026), so the chip must keep 40 ps of hold
 margin on every path that starts at an output of the block.
 
 ``make views`` holds each corner's model to the block's own flat timing (OpenSTA on the netlist
@@ -365,7 +365,7 @@ and SPEF views) at 30 sampled ports, 16 inputs and 14 outputs, with every port d
 against ``clk``. Setup, hold and the late clock-to-output may differ by
 ``TMN_MODEL_TOLERANCE_PS`` (5 ps), and the early clock-to-output by
 ``TMN_MODEL_EARLY_TOLERANCE_PS`` (40 ps), both set in ``flow/views.mk``. The largest differences
-on run 015 were these (ps):
+on run 026 were these (ps):
 
 .. list-table::
    :header-rows: 1
@@ -376,16 +376,16 @@ on run 015 were these (ps):
      - early clock-to-output
    * - SS
      - 0.00
-     - 3.03
-     - 33.48
+     - 3.39
+     - 32.93
    * - TT
      - 0.00
-     - 3.03
-     - 23.63
+     - 3.22
+     - 23.06
    * - FF
      - 0.00
-     - 3.83
-     - 18.48
+     - 3.98
+     - 17.82
 
 There is no model of the scan shift mode. Its port budgets are in the ``shift`` SDC.
 
@@ -402,12 +402,12 @@ of its figures that 10% is lost, and the chip's own OCV does not restore it.
 IR drop
 ~~~~~~~
 
-Sign-off's ``ir`` check on run 015 gives a static drop of 1.30% on VDD and 1.19% on VSS at the
+Sign-off's ``ir`` check on run 026 gives a static drop of 1.30% on VDD and 1.25% on VSS at the
 worst pin, against the block's 2% per rail. It uses the bench workload's power with 4 mW for each
 ``fakeram_256x64`` and 5 mW for each ``fakeregfile_128x64``, and it takes the M9 straps as the
 sources (:doc:`floorplan`, Power grid). The drop in the chip's grid down to those straps is not
 in that figure and adds to it. If the chip holds the sum to 2% of the rail, its own grid may drop
-at most 0.70% on VDD and 0.81% on VSS at the block's straps. How the rail budget is shared
+at most 0.70% on VDD and 0.75% on VSS at the block's straps. How the rail budget is shared
 between the chip and the block is for the chip to set.
 
 Rules for each instance
