@@ -14,7 +14,8 @@ fixes are in the RTL alone, and R19's also in the functional constraints. R20 to
 were found by reading the flow and the records of runs 013 to 018 against the
 sign-off results, R25 from the figures of runs 019 and 022, R26 from run
 023's routed parasitics, R27 and R28 from the databases and sign-off of run
-024, and R29 from the sign-off of run 026; their fixes are in the flow.
+024, and R29 from the sign-off of run 026; their fixes are in the flow, and run 027
+signed the block off with them.
 
 The status of a case is the result of the tests and runs named in its last
 column. Bench runs are named by their ``+test=`` argument, and model tests by
@@ -264,10 +265,12 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        4,153 hold buffers. Run 022: with a fanout limit of 8 cluster buffers
        on each net above the leaves during the build (``TMN_CTS_MAX_FANOUT``),
        96 ps at SS and 83 at FF, and 1,389 hold endpoints failing before any
-       hold repair against 2,456 for the tree without it. Not yet met: clock
-       slew at register pins (121 ps at SS on global-route parasitics, on a
-       leaf of the active set) and port registers (up to 49 ps after the mean
-       there); routed figures in run 022
+       hold repair against 2,456 for the tree without it. Not met by the
+       tree alone: clock slew at register pins (121 ps at SS on global-route
+       parasitics, on a leaf of the active set) and port registers (up to
+       49 ps after the mean there), which the ECO's clock step corrects on
+       the routed tree (R28, R29). Run 027: register skew 103.3 ps at SS and
+       95.2 ps at FF routed, sign-off ``clocks`` passes
    * - R21
      - The timing ECO was not part of ``make final``, and its detailed route
        stalled at 737 violations (run 017), the nets that kept their wires
@@ -408,7 +411,9 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
        again; run 025 was cut off before its route). Run 026's sign-off:
        clock slew met (50.2 ps at TT at worst, from 100.8); port registers
        6 of 307 over 47.15 ps (worst 61.7 ps at SS, from 84.7 with 11 over),
-       for the causes in R29
+       for the causes in R29. Run 027 (the clock step of R29): port registers
+       within 37.4 ps of the mean at SS, clock slew 47.3 ps at TT, sign-off
+       ``clocks`` passes
    * - R29
      - After run 026's ECO, sign-off found six port registers 51 to 62 ps
        from the register mean (limit 47.15) and one hold check at FF 0.65 ps
@@ -434,8 +439,13 @@ model. Whatever part of a case no test reaches yet is marked as not covered.
      - the check, run on run 026's ECO result, flagged 10 port registers at
        SS and hold -0.6 ps with 6 port registers at FF, as sign-off had
        (seen to fail on that input); re-timing run 026's databases showed
-       the 6 to 17 ps (run 026's record). Run 027: the changed ECO on run
-       026's routed layout, through sign-off
+       the 6 to 17 ps (run 026's record). Run 027, the changed ECO on run
+       026's routed layout: round 1 moved 52 clock pins, none left without a
+       net, and its check found hold -0.25 ps at FF into a moved port
+       register; round 2 mended it with 47 hold buffers, and sign-off passed
+       every check (hold +6.8 ps at FF, port registers within 37.4 ps). The
+       trigger still reads derated arrivals, so round 2 moved 11 registers
+       that sign-off held inside the limit
 
 The same readings found these parts of the plan sound: the 32-cycle stage sum,
 the curve and histogram capacity per lane, one bank read per pixel per lane, the

@@ -245,11 +245,17 @@ within 40 ps), so no register is moved after the build. The routes then lay the
 clock nets differently from the tree step's estimate (run 024: port registers up to
 84.7 ps after the mean at SS, and 14 clock pins over 60 ps of slew at TT), so the
 timing ECO's first repair step (``flow/tmn/eco_clock.tcl``) hangs each port register
-beyond the window, less 10 ps, and each clock pin with too slow an edge, on a nearby
-net of its own branch whose pins see the clock inside that window, as near the register's
-own arrival as the window allows (a port register moved to the mean takes as much setup from
-the input paths into it: run 025, ``rst_n`` from -18.3 to -37.3 ps); the ECO's hold and
-setup repairs follow it, and its route lays those nets again. After the tree is built the
+beyond the window less 10 ps, and each clock pin with too slow an edge, on a nearby
+net of its own branch. The scan chains' first and last registers count as port registers
+too, since ``scan_in`` and ``scan_out`` have budgets in the functional mode. A port register
+goes to a net whose latest pin sees the clock within the window less 15 ps, as near the
+register's own arrival as that allows (a port register moved to the mean takes as much setup
+from the input paths into it: run 025, ``rst_n`` from -18.3 to -37.3 ps). We judge the new
+net by its latest pin and keep the wider margin because the route lays both nets again and
+put the moved registers' clock 6 to 17 ps later than the placement estimate in run 026. The
+ECO's hold and setup repairs follow, then its route, and a check of the routed result at each
+corner alone sends the ECO round again when a limit is missed (run 027: two rounds, port
+registers within 37.4 ps of the mean at SS). After the tree is built the
 step stops if any memory or gate clock pin is behind a gate. The SDC is read again,
 so that the port budgets follow the real clock arrival, and slew and setup are
 repaired with the slow corner alone.

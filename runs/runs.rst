@@ -268,3 +268,13 @@ are beside this table.
      - 0 after the detailed route's seventh iteration and the ECO route's sixth; sign-off DRC and LVS passed
      - 22,860 cells, 57.5% of the core with the memories
      - ``026-make-signoff-current-flow.rst``
+   * - 027
+     - f9fdff7 (frozen)
+     - ``make signoff NUM_CORES=12`` in run 026's clone at 2f611c0: the stages up to the detailed route found up to date (run 026's), the ECO with its check in two rounds (each with an incremental route), fill, the GDS, the project checks, the views and ``signoff run --record``, in 2 h 53 min; SIGNOFF PASS
+     - sign-off +6.3 at SS
+     - 0
+     - 978 buffers in the ECO (931 and 47); sign-off met at every corner in both modes, +6.8 at FF
+     - none (run 026's global route)
+     - 0 after each ECO route's last iteration; sign-off routing, DRC and LVS passed
+     - 22,870 cells, 57.5% of the core with the memories
+     - ``027-eco-check-and-second-round.rst``
