@@ -148,7 +148,11 @@ What it decided
   ECO's two scripts, the ECO's step list in ``flow/flow.mk`` and three ECO settings in
   ``flow/tmn/config.mk``, which no earlier stage reads). A ``make signoff`` of the final commit
   from an empty build folder, which would take about 5 h 20 min here (run 026 with a second ECO
-  round), has not been run.
+  round), has not been run. A rebuild in another clone of the same flow, started for comparison
+  and stopped before its detailed route, gave a synthesized netlist with the same 153,979 cells and
+  33,091.65 um2 but another order of cells and nets (the source paths that Yosys keeps in the
+  netlist differ), and a different placement from it on; a run repeats exactly only in the same
+  folder at the same thread count.
 - Weaknesses that remain: the ECO still adds about a thousand hold buffers, the clock step's
   trigger is read on derated arrivals and so moved 11 registers that sign-off held inside the
   limit, and the tree builder's own port-register set leaves out the scan chains' ends.

@@ -10,75 +10,70 @@ in place of the withdrawn 256x128 shape, with no added latency.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run 026 (the flow's own final image, `make pictures
-RUN=026`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
-figures are excerpted in `runs/026-excerpts/routing.txt`.
+The picture is the routed layout of run 027 (the flow's own final image, `make pictures
+RUN=027`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
+figures are excerpted in `runs/026-excerpts/routing.txt` (the detailed route) and
+`runs/027-excerpts/routing.txt` (the ECO's two routes).
 
-**Status: not signed off.** The block does not yet sign off on the reduced memory list: the
-curve tables sit in sixteen 256x64 banks in place of the withdrawn 256x128 with the pixel
-latency unchanged at 32 cycles, and every sign-off check passes but one hold check and the
-clock's port-register window (below). No release has been made. The RTL is frozen at commit
-f9fdff7.
+**Status: signed off (SIGNOFF PASS, run 027).** The block signs off on the reduced memory list
+with the pixel latency unchanged: the curve tables sit in sixteen 256x64 banks in place of the
+withdrawn 256x128, the bench measures 32 cycles with no spread, and sign-off passes at the level
+`tmn` in both modes at every corner, with the project checks passing and the die at its
+66,289 um2 goal. The RTL is frozen at commit f9fdff7. Timing through the memories rests on their typical-only
+views at every corner, so those figures are estimates (doc/integration.rst, Estimates).
 
-The last whole sign-off is run 026 (`runs/026-make-signoff-current-flow.rst`): `make signoff
-NUM_CORES=12` on a clean clone at commit 61e31d6, every stage from synthesis through the
-timing ECO, fill, the GDS, the project checks, the views and `signoff run --record`, in one
-invocation of 4 h 20 min. Its verdict, excerpted in `runs/026-excerpts/signoff.txt`:
+**Release 1.0** is run 027's final database, from the flow of commit 2f611c0, tagged `v1.0`.
+`signoff run --release` on it gave SIGNOFF PASS with 28 groups passed (the recorded figures
+within 2%); the verdict and the SHA-1 of each hand-off view are in
+`runs/027-excerpts/release.txt`. The views are not committed; `make views` writes them from the
+final database (doc/integration.rst, Hand-off).
 
-- SIGNOFF FAIL, with 24 groups passed, among them routing, DRC, LVS, IR drop, power,
-  equivalence, gate-level simulation and the goals (the outline at its 66,289 um2 goal).
-- Setup met in both modes at every corner (+4.7 ps at SS, `rst_n` into `u_engine.t[8]`).
-- Hold met at SS and TT, and 0.65 ps short at FF at one endpoint (two in the shift mode): the
-  scan hop into `u_regs.win_cfg[1246]`, a register that the ECO's clock step had moved to
-  another net.
-- Electrical met (worst slew 309.4 ps at SS against 320); the group fails only because its
-  pending row now stands over nothing, and the row is gone.
-- Clocks: clock slew met (50.2 ps at TT against 60); 6 of 307 port registers more than
-  47.15 ps from the register mean, worst the first register of scan chain 1 at 61.7 ps after
-  it at SS.
-
-Both misses come from the ECO's clock step (the cause is in run 026's record, What it decided).
-Commit 2f611c0 counts the scan chains' ends as port registers, judges a moved register's new
-net by its latest pin, and adds a check of the ECO's routed result at each corner alone that
-runs the ECO's steps again when anything misses. Run 027 is that ECO on run 026's routed
-layout, in `make signoff` on a clean clone of 2f611c0.
+Run 027 (`runs/027-eco-check-and-second-round.rst`) is `make signoff NUM_CORES=12` in run 026's
+clone, brought to commit 2f611c0. The flow found every stage up to the detailed route up to
+date, since 2f611c0 changed only the timing ECO, and ran the ECO (two rounds), fill, the GDS,
+the project checks, the views and `signoff run --record` in 2 h 53 min. Those earlier stages
+are therefore run 026's: `make signoff` on a clean clone of 61e31d6, 4 h 20 min in one
+invocation (`runs/026-make-signoff-current-flow.rst`), SIGNOFF FAIL on one hold check at FF and
+six port registers, which 2f611c0 mended. A `make signoff` of the final flow from an empty build
+folder has not been run. The verdict and worst paths are excerpted in `runs/027-excerpts/`.
 
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel latency, fixed | at most 32 cycles, same for every pair | 32, spread 0 | bench, all runs, commit f9fdff7; sign-off `goals`, run 026 |
-| throughput | 2 pixels a cycle, 1.99 Gpixel/s | 2.0 pixels a cycle, 2.12 Gpixel/s at 943 ps | bench `workload` and `bins`, commit f9fdff7; sign-off `goals`, run 026 |
-| curve rewrite after `eof` | within the 8,192-cycle gap (plan: 7,000) | 4,391 cycles to the done interrupt | bench, commit f9fdff7 |
+| pixel latency, fixed | at most 32 cycles, same for every pair | 32, spread 0 | bench, commit f9fdff7; sign-off `goals`, run 027 |
+| throughput | 2 pixels a cycle, 1.99 Gpixel/s | 2.0 pixels a cycle, 2.12 Gpixel/s at 943 ps | bench `workload` and `bins`, commit f9fdff7; sign-off `goals`, run 027 |
+| curve rewrite after `eof` | within the 8,192-cycle gap (plan: 7,000) | 4,391 cycles to the done interrupt | bench, commit f9fdff7; sign-off `goals`, run 027 |
 | memory initialization after reset | 600 cycles | 264 (specified), first STATUS read that sees it at 267 | bench `init`, commit f9fdff7 |
-| no 256x128 memory | none in netlist or GDS | none in the synthesized and final netlists and the GDS | `scripts/check_withdrawn.py` (`make project-checks`), run 026 |
-| core clock, setup at SS, signed off | 943 ps | met: +4.7 ps, in both modes at every corner (run 024: +5.2 ps; run 015: -4.1 ps) | sign-off `slack`, run 026 |
-| hold | 8 ps uncertainty | open: met at SS (+21.0 ps) and TT (+8.9 ps); -0.65 ps at FF at one endpoint (2 in the shift mode), `u_regs.win_cfg[1244]` into `u_regs.win_cfg[1246]/SI` (run 024: -27.3 ps at 105 endpoints; run 015: -115.6 ps) | sign-off `slack`, run 026 |
-| slew, capacitance, fanout | 320 ps, the Liberty's capacitance | met in both modes at every corner, worst slew 309.4 ps at SS (run 024: 146 pins over) | sign-off `electrical`, run 026 |
+| no 256x128 memory | none in netlist or GDS | none in the synthesized and final netlists and the GDS | `scripts/check_withdrawn.py` (`make project-checks`), run 027 |
+| core clock, setup at SS | 943 ps | met: +6.3 ps in the functional mode (`rst_n` into `u_engine.t[8]`), +5.44 ns in the shift mode; +96.7 ps at TT, +147.9 ps at FF | sign-off `slack`, run 027 |
+| hold | 8 ps uncertainty, every corner | met: +21.0 ps at SS, +13.6 ps at TT, +6.8 ps at FF in the functional mode; +3.4 ps at FF in the shift mode (run 026: -0.65 ps at FF at one endpoint) | sign-off `slack`, run 027 |
+| slew, capacitance, fanout | 320 ps, the Liberty's capacitance | met in both modes at every corner, worst slew 307.7 ps at SS | sign-off `electrical`, run 027 |
 | configuration clock | 1,887 ps | 1,886 ps, generated from the core clock | `constraints/tmn_func.sdc` |
-| outline at 52%, 3.5:1 (locked) | goal `die_area_um2` at most 66,289 um2, fixed at RTL freeze | die 479.52 x 138.24 um = 66,288.8 um2, core 475.200 x 133.92 um (3.55:1), from 33,092 um2 synthesized | sign-off `goals`, run 026; `make core-size`, run 011 |
-| utilization | 52% at the start | 57.5% after routing (the halves differ by 5.3 points) | `scripts/utilization.tcl`, run 026 |
-| SLVT share | at most 35% of cells | 11.7% of 159,969 logic cells after routing | `scripts/slvt_share.tcl`, run 026 |
-| routing | no overflow, no violation | no overflow at global route (1,359,514 um); 0 violations after the detailed route's seventh iteration (1,104,539 um, 1,733,936 vias) and after the ECO route's sixth; sign-off `routing` passes | router logs and sign-off `routing`, run 026 |
-| static IR drop | 2% per rail | 1.30% on VDD and 1.25% on VSS at the worst pin | sign-off `ir`, run 026 |
-| power | | 239.6 mW at TT on the bench workload, with the memories' stated power | sign-off `power`, run 026 |
-| cells | about 50,000 planned, 1.5 times that at most by sign-off's count | 153,979 synthesized; about 135,600 by sign-off's count (buffers and ties aside); sign-off `size` passes | run 026 |
-| scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 026 |
-| no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 026 |
-| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | open: 6 of 307 port registers over, worst `u_lane1.g_transport_in.u_transport_in.data_out[23]` (first of scan chain 1) 61.7 ps after the mean at SS, `u_regs.frames[9]` 55.8, four input registers 51.3 to 51.7; clock slew met, 50.2 ps at TT. Routed tree (`scripts/clock_report.tcl`): registers 394.5 to 501.2 ps at SS (skew 106.7 ps, mean 435.6 with the derates), 97.9 ps of skew at FF, memories 53.5 ps before the register mean at SS (run 024: 84.7 ps with 11 over, and 14 pins over 60 ps of slew; run 015: 59.1 ps, skew 189.5 ps) | sign-off `clocks`, `scripts/clock_report.tcl`, run 026 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass | sign-off `coverage`, `mutants`, run 026 |
-| DRC, LVS | clean | both pass (LVS traces the metal and vias to the cells' pins, the kit having no LVS deck; the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and 154,255 markers in 15 rules that stock blocks break too are not judged) | sign-off `drc`, `lvs`, run 026 |
-| hand-off views | every view read back; the Liberty models within the stated tolerance of the block's own timing | all read back; models within 3.98 ps over 60 figures a corner | `make views`, run 026 |
+| outline at 52%, 3.5:1 (locked) | goal `die_area_um2` at most 66,289 um2, fixed at RTL freeze | die 479.52 x 138.24 um = 66,288.8 um2, core 475.200 x 133.92 um (3.55:1), from 33,092 um2 synthesized | sign-off `goals`, run 027; `make core-size`, run 011 |
+| utilization | 52% at the start | 57.5% after routing (the halves differ by 5.3 points) | `scripts/utilization.tcl`, run 027 |
+| SLVT share | at most 35% of cells | 11.7% of 160,098 logic cells after routing | `scripts/slvt_share.tcl`, run 027 |
+| routing | no overflow, no violation | no overflow at global route (1,359,514 um, run 026); 0 violations after the detailed route's seventh iteration (run 026) and after each ECO route's last (run 027); sign-off `routing` passes on 160,987 nets | router logs, runs 026 and 027; sign-off `routing`, run 027 |
+| static IR drop | 2% per rail | 1.30% on VDD and 1.25% on VSS at the worst pin | sign-off `ir`, run 027 |
+| power | | 239.6 mW at TT on the bench workload, with the memories' stated power | sign-off `power`, run 027 |
+| cells | about 50,000 planned, 1.5 times that at most by sign-off's count | 153,979 synthesized; about 135,600 by sign-off's count (buffers and ties aside); sign-off `size` passes | run 027 |
+| scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 027 |
+| no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 027 |
+| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | met: port registers within 37.4 ps of the mean at SS (`u_regs.event_previous[0]`), 35.4 at TT, 33.6 at FF; clock slew 47.3 ps at TT. Routed tree (`scripts/clock_report.tcl`, with the derates): registers 394.8 to 498.1 ps at SS (skew 103.3 ps) and 95.2 ps of skew at FF, memories 53.4 ps before the register mean at SS (run 015: skew 189.5 ps) | sign-off `clocks`, `scripts/clock_report.tcl`, run 027 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass | sign-off `coverage`, `mutants`, run 027 |
+| DRC, LVS | clean | both pass (LVS traces the metal and vias to the cells' pins, the kit having no LVS deck; the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and the markers in rules that stock blocks break too are not judged) | sign-off `drc`, `lvs`, run 027 |
+| hand-off views | every view read back; the Liberty models within the stated tolerance of the block's own timing | all read back; models within 3.98 ps over 60 figures a corner (early clock-to-output within 32.91 ps, tolerance 40) | `make views`, run 027 |
 
 What is closed: the function (specification, model, RTL, bench passing all ten runs
 with coverage and mutants), the RTL freeze and the locked outline at its goal, the floorplan with
 its checks, the power grid (static IR drop under 2% on both rails), scan swap, stitch and shift
 on the final netlist, global routing with no overflow and detailed routing with no router
-violation, the ECO's incremental route (0 violations, no fallback), the GDS, sign-off's
-routing, DRC, LVS, electrical, power and goals checks, the project's own checks, the hand-off
-views (`make views`, read back by the tools that take them, doc/integration.rst, Hand-off), and
-`make signoff` from a clean checkout in one piece (run 026). The memory plan
-(doc/memory_plan.rst) is generated from run 026's final netlist and DEF.
+violation, the clock tree within sign-off's limits, the timing ECO as a stage of `make final`
+that converged in two rounds, timing at every corner in both modes, the GDS, every sign-off
+check (run 027), the project's own checks, the hand-off views (`make views`, read back by the
+tools that take them, doc/integration.rst, Hand-off), and `make signoff` in one piece from a
+clean clone (run 026, with the ECO before 2f611c0). The memory plan (doc/memory_plan.rst) is
+generated from run 027's final netlist and DEF.
 
 CI aims at 20 minutes. Clean clones with an empty HOME, step times in min:s:
 
@@ -108,32 +103,27 @@ ae3c883 (16 min 36 s) and 84a15f4 (16 min 9 s), each beside the ECO's repair ste
 61e31d6 (11 min 3 s) beside a layout run; beside
 heavier runs CI took 20 to 44 minutes.
 
-What is open, with the cause found so far (every open item of the last sign-off is in
-`signoff/pending` with its figure; details in the run records):
+What is open (nothing is pending in `signoff/pending`; details in the run records):
 
-- Hold: one check 0.65 ps short at FF on run 026, a scan hop into a register that the ECO's
-  clock step had hung on another clock net. The hold repair timed that net on its placement
-  estimate, and the route then delivered the clock there 17 ps later (448.4 against 465.5 ps at
-  SS). The ECO now checks its routed result at each corner alone and runs its steps again on a
-  miss (2f611c0, run 027). The ECO's hold repairs still take 866 buffers, against the tens to
-  a few hundred that a routed-database ECO should need; the repair after global routing reaches
-  its bound of 2% of the instances (6,098 buffers), and `rst_n`'s repeater trunk is held out of
-  hold repair in the ECO only, not after global routing.
-- Clocks: 6 of 307 port registers beyond 47.15 ps of the register mean on run 026. The ECO's
-  clock step did not count the scan chains' ends as port registers (the first register of chain
-  1 was 61.7 ps after the mean), found no net within 40 um for three input registers, and
-  judged two moves by the nearest pin of a net whose other pins were 30 ps later. Since
-  2f611c0 it counts the chains' ends, judges a new net by its latest pin, moves a port register
-  15 ps inside the limit and looks up to 60 um for one (run 027). The tree itself (tree F,
-  built to the limits with no correction after it) puts the input registers 50 to 66 ps after
-  the mean on the routed wires; the tree builder's own port-register set does not count the
-  scan chains' ends either.
-- Setup is met with 4.7 ps to spare at SS; `rst_n`'s input path limits it (a 380 ps budget
-  across the 475 um strip).
+- A `make signoff` of the final commit from an empty build folder. Run 027's stages before the
+  ECO are run 026's, whose inputs its commit left unchanged; such a run takes about 5 h 20 min
+  on this machine. It repeats run 026's layout only in the same folder: a synthesis of the same
+  commit in another clone gave the same 153,979 cells and 33,091.65 um2, but another order of
+  cells and nets in the netlist (Yosys keeps each cell's source path, and the path changes that
+  order), and every stage after it then differs from run 026's.
+- The ECO adds about a thousand hold buffers (978 in run 027, in two rounds), against the tens
+  to a few hundred that a routed-database ECO should need. The repair after global routing
+  stops at its bound of 2% of the instances (6,098 buffers), and `rst_n`'s repeater trunk is
+  held out of hold repair in the ECO only, not after global routing.
+- The ECO's clock step moves port registers on the flow's derated arrivals, which read about 7%
+  later than sign-off's, so its second round moved 11 registers that sign-off held inside the
+  limit. The tree builder's own port-register set leaves out the scan chains' ends, which the
+  clock step then corrects.
+- Setup has 6.3 ps to spare at SS; `rst_n`'s input path limits it (a 380 ps budget across the
+  475 um strip, 11 repeaters in series).
 - Detailed routing peaks at about 48 GB whatever its thread count (run 026: 48.97 GB at 12
-  threads, the ECO's incremental route 47.66 GB), on a 47 GB machine with 64 GB of swap added
-  by hand; nothing large runs beside it.
-- No release: release 1.0 waits for SIGNOFF PASS.
+  threads; each ECO route 47.7 GB), on a 47 GB machine with 64 GB of swap added by hand;
+  nothing large runs beside it.
 
 Findings on the flow. With both corners loaded, OpenSTA gives the generated `clk_cfg` the slow
 corner's latency up to its gate at the fast corner as well (432 ps at a `clk_cfg` register
@@ -182,7 +172,7 @@ clock step walks through inverters; the root tree holds none.
 | `make views` | the hand-off views of the final database (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, pin order) in `build/tmn/views`, each read back by the tool that takes it, and the timing model held to the block's own timing |
 | `make project-checks` | the project's own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT share, utilization, clock report at both corners, memory plan, withdrawn shape |
 | `make pictures RUN=NNN` | the routed-layout picture and the run's IR map of the flow, from the flow's final images |
-| `make signoff` | rebuilds the level from a clean checkout to GDS and runs the project's own checks, the views and the whole sign-off with `--record`. Its last complete run is run 026, on a clean clone of commit 61e31d6 at twelve threads (`make signoff NUM_CORES=12`), 4 h 20 min, verdict SIGNOFF FAIL (one hold check at FF, six port registers, and a pending row that stood over nothing) |
+| `make signoff` | rebuilds the level from a clean checkout to GDS and runs the project's own checks, the views and the whole sign-off with `--record`; a stage whose inputs are unchanged is kept. Its last run is run 027, in run 026's clone brought to commit 2f611c0 at twelve threads (`make signoff NUM_CORES=12`), 2 h 53 min with the stages up to the detailed route kept from run 026 (4 h 20 min from an empty build folder at 61e31d6), verdict SIGNOFF PASS |
 
 `NUM_CORES` sets the thread count of every tool (default 4); runs repeat exactly at
 a fixed count.
