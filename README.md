@@ -22,7 +22,7 @@ withdrawn 256x128, the bench measures 32 cycles with no spread, and sign-off pas
 66,289 um2 goal. The RTL is frozen at commit f9fdff7. Timing through the memories rests on their typical-only
 views at every corner, so those figures are estimates (doc/integration.rst, Estimates).
 
-**Release 1.0** is run 027's final database, from the flow of commit 2f611c0, tagged `v1.0`.
+**Release 1.0** is run 027's final database, from the flow of commit 2f611c0; the commit that records it is tagged `v1.0`.
 `signoff run --release` on it gave SIGNOFF PASS with 28 groups passed (the recorded figures
 within 2%); the verdict and the SHA-1 of each hand-off view are in
 `runs/027-excerpts/release.txt`. The views are not committed; `make views` writes them from the
