@@ -32,20 +32,11 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$corner eq "slow" && $setup < 0} { lappend misses [format "setup %.1f ps" $setup] }
 if {$hold < 0} { lappend misses [format "hold %.1f ps" $hold] }
 
-# Port registers (flow/tmn/eco_clock.tcl) against the mean of the clk_core registers
+# Port registers against the mean of the clk_core registers
 set mean [tmn_core_register_mean]
 set window [expr {$::env(TMN_PORT_WINDOW_PCT) / 100.0 * [get_property [get_clocks clk_core] period]}]
 set ports {}
-foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst ne "NULL"} { dict set ports [$inst getName] 1 }
-}
-foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only -flat] {
-  if {[$pin is_top_level_port]} continue
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst ne "NULL"} { dict set ports [$inst getName] 1 }
-}
-foreach inst [tmn_port_registers] { dict set ports [$inst getName] 1 }
+foreach inst [tmn_eco_port_registers] { dict set ports [$inst getName] 1 }
 set outside 0
 set worst_port 0.0
 set slow_pins 0

@@ -2,8 +2,8 @@
 # clock pins that the routed tree leaves outside the clock limits are hung on another net of their
 # own branch of the tree, near them, whose pins see the clock where the limit wants it:
 # - a port register (flow/tmn/clock_tree.tcl, tmn_port_registers, and the ends of the scan chains,
-#   tmn_eco_port_registers below) on clk_core clocked more than TMN_PORT_WINDOW_PCT of the period,
-#   less TMN_ECO_CLOCK_MARGIN_PS, from the register mean;
+#   tmn_eco_port_registers in flow/tmn/routed.tcl) on clk_core clocked more than
+#   TMN_PORT_WINDOW_PCT of the period, less TMN_ECO_CLOCK_MARGIN_PS, from the register mean;
 # - a register clock pin whose edge is slower than TMN_ECO_CLOCK_SLEW_PS.
 # The limits are sign-off's: port registers within 5% of the period of the mean at every corner,
 # and clock slew at most 60 ps at TT. The slow corner gives the widest spread of arrivals, and a
@@ -95,26 +95,6 @@ proc tmn_clock_branch {root} {
   return $nets
 }
 
-# Port registers as sign-off counts them, the registers on paths to and from the ports that the
-# functional SDC constrains: those of tmn_port_registers, which the tree builder balances, and the
-# first and last register of each scan chain, on scan_in and scan_out, which have port budgets in
-# the functional mode too. Run 026's sign-off found the first register of chain 1 61.7 ps after
-# the mean at SS, where this step had not looked.
-proc tmn_eco_port_registers {} {
-  set registers {}
-  foreach inst [tmn_port_registers] { dict set registers [$inst getName] $inst }
-  foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst ne "NULL"} { dict set registers [$inst getName] $inst }
-  }
-  foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only -flat] {
-    if {[$pin is_top_level_port]} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst ne "NULL"} { dict set registers [$inst getName] $inst }
-  }
-  return [dict values $registers]
-}
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set period [get_property [get_clocks clk_core] period]
@@ -161,7 +141,7 @@ utl::info FLW 960 [format "Clock step: register mean %.1f ps at SS; %d clock pin
 # after; that net gave pins away in the same step and was laid again, and sign-off found frames[9]
 # 55.8 ps after the mean. The same befell pair_rgb1[5] (+21.2 ps expected, +51.4 found).
 proc tmn_eco_clock_candidate {net parity nets x y limit arrival port added} {
-  global mean window slew_bar
+  global mean window slew_bar dbu
   set best ""
   set best_cost 1e9
   dict for {candidate_name candidate} $nets {
@@ -219,7 +199,7 @@ proc tmn_eco_clock_candidate {net parity nets x y limit arrival port added} {
       set cost [expr {abs($new_arrival - $arrival)}]
     }
     if {$cost < $best_cost} {
-      set best [list $candidate_net $new_arrival $new_slew [expr {$nearest_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+      set best [list $candidate_net $new_arrival $new_slew [expr {$nearest_distance / double($dbu)}]]
       set best_cost $cost
     }
   }

@@ -411,3 +411,25 @@ proc tmn_input_trunk_nets {} {
   }
   return $trunk
 }
+
+# Port registers as sign-off counts them, the registers on paths to and from the ports that the
+# functional SDC constrains: those of tmn_port_registers, which the tree builder balances, and the
+# first and last register of each scan chain, on scan_in and scan_out, which have port budgets in
+# the functional mode too. Run 026's sign-off found the first register of chain 1 61.7 ps after
+# the mean at SS, where the ECO's clock step had not looked. Shared by the clock step
+# (flow/tmn/eco_clock.tcl) and the ECO's check (flow/tmn/eco_check.tcl); both source
+# flow/tmn/clock_tree.tcl for tmn_port_registers.
+proc tmn_eco_port_registers {} {
+  set registers {}
+  foreach inst [tmn_port_registers] { dict set registers [$inst getName] $inst }
+  foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} { dict set registers [$inst getName] $inst }
+  }
+  foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} { dict set registers [$inst getName] $inst }
+  }
+  return [dict values $registers]
+}
