@@ -156,3 +156,12 @@ What it decided
 - Weaknesses that remain: the ECO still adds about a thousand hold buffers, the clock step's
   trigger is read on derated arrivals and so moved 11 registers that sign-off held inside the
   limit, and the tree builder's own port-register set leaves out the scan chains' ends.
+
+Later change
+------------
+
+Commit bc89e0a moved the port-register procedure that the clock step and the check share into
+``flow/tmn/routed.tcl``. Run on run 027's databases, the clock step printed the same 55 lines as
+this run's step 2, and the check the same figures as its step 18; on the unrepaired detailed
+route the check still flags setup -75.5 ps and 44 port registers.
+

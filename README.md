@@ -12,8 +12,9 @@ in place of the withdrawn 256x128 shape, with no added latency.
 
 The picture is the routed layout of run 027 (the flow's own final image, `make pictures
 RUN=027`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
-figures are excerpted in `runs/026-excerpts/routing.txt` (the detailed route) and
-`runs/027-excerpts/routing.txt` (the ECO's two routes).
+figures are excerpted in `runs/026-excerpts/congestion.txt` (the global route),
+`runs/026-excerpts/routing.txt` (the detailed route) and `runs/027-excerpts/routing.txt` (the
+ECO's two routes).
 
 **Status: signed off (SIGNOFF PASS, run 027).** The block signs off on the reduced memory list
 with the pixel latency unchanged: the curve tables sit in sixteen 256x64 banks in place of the
@@ -26,7 +27,10 @@ views at every corner, so those figures are estimates (doc/integration.rst, Esti
 `signoff run --release` on it gave SIGNOFF PASS with 28 groups passed (the recorded figures
 within 2%); the verdict and the SHA-1 of each hand-off view are in
 `runs/027-excerpts/release.txt`. The views are not committed; `make views` writes them from the
-final database (doc/integration.rst, Hand-off).
+final database (doc/integration.rst, Hand-off). Commit bc89e0a later moved the ECO's port-register
+procedure into `flow/tmn/routed.tcl` with no change in behaviour (on run 027's databases the clock
+step and the check printed the same lines as in the run), so on a kept build `make` runs the ECO
+again.
 
 Run 027 (`runs/027-eco-check-and-second-round.rst`) is `make signoff NUM_CORES=12` in run 026's
 clone, brought to commit 2f611c0. The flow found every stage up to the detailed route up to
