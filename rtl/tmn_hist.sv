@@ -1,8 +1,9 @@
 // Histogram collector of one lane, 16 windows x 64 bins of saturating 32-bit counters in
 // four two-port 128x64 banks (bank = win[3:2], word = {win[1:0], bin[5:1]}, half = bin[0]).
 // A counted pixel reads its word at the edge after it arrives and writes its incremented
-// half under the write mask two edges later. The engine reads a word and clears it in
-// the same macro cycle, through two request registers.
+// half under the write mask two edges later. An engine read reaches its bank through two
+// request registers, and its clear (or an initialization clear) one edge after that, so
+// that no engine read meets a write of its own word at one edge.
 module tmn_hist (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,6 +35,11 @@ module tmn_hist (
   logic [6:0] macro_address;
   logic       macro_active;
   logic       result_pending;
+  logic       clear_read;
+  logic       clear_all;
+  logic [1:0] clear_bank;
+  logic [6:0] clear_address;
+  logic       clear_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,12 +48,16 @@ module tmn_hist (
       macro_read <= 1'b0;
       macro_all <= 1'b0;
       result_pending <= 1'b0;
+      clear_read <= 1'b0;
+      clear_all <= 1'b0;
     end else begin
       request_read <= eng_rd;
       request_all <= eng_all;
       macro_read <= request_read;
       macro_all <= request_all;
       result_pending <= macro_read;
+      clear_read <= macro_read;
+      clear_all <= macro_all;
     end
   end
 
@@ -56,9 +66,12 @@ module tmn_hist (
     request_address <= eng_addr;
     macro_bank <= request_bank;
     macro_address <= request_address;
+    clear_bank <= macro_bank;
+    clear_address <= macro_address;
   end
 
   assign macro_active = macro_read | macro_all;
+  assign clear_active = clear_read | clear_all;
 
   // Pixel stages. A counted pixel's word is read at the edge after the pixel arrives
   // (read stage), its half is taken from the bank data and registered at the next edge,
@@ -103,11 +116,13 @@ module tmn_hist (
     previous_count <= last_count;
   end
 
-  // Bank ports. Each bank has its own copy of the engine's access flag, kept apart,
-  // which steers its 64 write-data and mask bits and its addresses.
+  // Bank ports. Each bank has its own copy of the engine's read-side access flag, which
+  // steers its read address, and of its write-side flag, one edge later, which steers its
+  // 64 write-data and mask bits and its write address; the copies are kept apart.
   logic [3:0]       read_enable;
   logic [3:0]       write_enable;
   logic [3:0]       bank_active;
+  logic [3:0]       bank_clear;
   logic [3:0][63:0] bank_data;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -124,12 +139,20 @@ module tmn_hist (
       end
     end
 
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_clear[b] <= 1'b0;
+      end else begin
+        bank_clear[b] <= macro_read | macro_all;
+      end
+    end
+
     assign read_address = bank_active[b] ? macro_address : key[7:1];
-    assign write_address = bank_active[b] ? macro_address : update_key[7:1];
-    assign write_data = bank_active[b] ? 64'd0 : {next_count, next_count};
+    assign write_address = bank_clear[b] ? clear_address : update_key[7:1];
+    assign write_data = bank_clear[b] ? 64'd0 : {next_count, next_count};
 
     always_comb begin
-      if (bank_active[b]) begin
+      if (bank_clear[b]) begin
         write_mask = {64{1'b1}};
       end else if (update_key[0]) begin
         write_mask = {{32{1'b1}}, 32'd0};
@@ -139,8 +162,8 @@ module tmn_hist (
     end
 
     assign read_enable[b] = bank_active[b] ? macro_read & (macro_bank == 2'(b)) : count & (key[9:8] == 2'(b));
-    assign write_enable[b] = bank_active[b] ? macro_all | (macro_read & (macro_bank == 2'(b)))
-                                            : update_valid & (update_key[9:8] == 2'(b));
+    assign write_enable[b] = bank_clear[b] ? clear_all | (clear_read & (clear_bank == 2'(b)))
+                                           : update_valid & (update_key[9:8] == 2'(b));
 
     tmn_hist_bank u_bank (
       .clk           (clk),
@@ -276,7 +299,10 @@ module tmn_hist (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(macro_active && (count || read_valid || update_valid)));
+      assert (!(clear_active && (count || update_valid)));
+      assert (!(macro_read && clear_active && (macro_bank == clear_bank) && (macro_address == clear_address)));
       assert (bank_active == {4{macro_active}});
+      assert (bank_clear == {4{clear_active}});
     end
   end
 
