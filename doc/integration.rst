@@ -2,9 +2,10 @@ Integration notes
 =================
 
 LOBLOLLY-TMN is a flat hard block in ASAP7 that tone-maps two pixels per cycle at
-1.06 GHz for one 7680x4320 canvas. It contains about 50,000 cells and 24 SRAM
-macros, and it is placed in a strip of about 3.5:1 between the video decoder
-cluster to the north and the DDR PHY row to the south. Its ports and registers
+1.06 GHz for one 7680x4320 canvas. It contains 24 SRAM macros and 154,139
+standard cells as synthesized (run 028), and it is placed in a strip of about
+3.5:1 between the video decoder cluster to the north and the DDR PHY row to the
+south. Its ports and registers
 are specified in :doc:`interface`.
 
 Clocks
@@ -105,9 +106,9 @@ The source must keep these rules:
   must not arrive before cycle e + 32. A new register set takes effect at
   ``sof``, and this keeps it away from the previous frame's last pairs.
 
-The curve engine uses the gap after each frame. It starts 20 cycles after the
-``eof`` pair is in the input register, issues its last curve write 4,383 cycles
-after that pair, and stays busy until cycle e + 4,388. The compositor's gap of
+The curve engine uses the gap after each frame. After the ``eof`` pair in cycle e
+the engine is busy from cycle e + 1 through e + 4,387 and issues its accesses from
+e + 20. It issues its last curve write in cycle e + 4,383. The compositor's gap of
 8,192 cycles leaves 3,804 cycles to spare.
 
 A ``sof`` pair that reaches the input register while the engine is busy is an
@@ -125,7 +126,10 @@ Register port
 The AXI4-Lite slave handles one write and one read at a time and always responds
 OKAY. Its master must be clocked by the fabric clock that sets ``cfg_phase``.
 ``cfg_irq`` is a level on ``clk_cfg`` that is high while a bit of IRQ_STATUS and
-its bit in IRQ_ENABLE are both set.
+its bit in IRQ_ENABLE are both set. It is registered at each ``clk_cfg`` edge from
+IRQ_STATUS and IRQ_ENABLE as they stand in the core cycle before that edge, so it
+rises at the first ``clk_cfg`` edge after done is set and falls one ``clk_cfg``
+cycle after the write that clears the bit or the enable.
 
 After reset the engine is off and the histograms do not count, because
 CTRL.enable resets to 0 and belongs to the register set. Software writes the
@@ -155,10 +159,10 @@ the engine is idle. The outputs behave as follows.
      - 0
      - 0 in every cycle without ``pix_out_valid``
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
-     - 0
+     - 0 from the first ``clk_cfg`` edge that samples ``rst_n`` low
      - high for one ``clk_cfg`` cycle when a transfer is accepted
    * - ``s_axil_bvalid``, ``s_axil_rvalid``
-     - 0
+     - 0 from the first ``clk_cfg`` edge that samples ``rst_n`` low
      - 0 until a transfer is accepted
    * - ``s_axil_bresp``, ``s_axil_rresp``
      - 0
@@ -167,7 +171,7 @@ the engine is idle. The outputs behave as follows.
      - no data
      - data only while ``s_axil_rvalid`` is high
    * - ``cfg_irq``
-     - 0
+     - 0 from the first ``clk_cfg`` edge that samples ``rst_n`` low
      - 0 until an enabled interrupt is set (IRQ_ENABLE resets to 0)
    * - ``scan_out``
      - 0
@@ -182,7 +186,8 @@ starts no engine run. Every register returns to its reset value.
 
 A reset in mid-frame ends that frame. The block leaves reset outside a frame and
 counts nothing until the next ``sof`` pair, so the source should restart the
-stream at a frame start.
+stream at a frame start. Pairs before it are processed as usual and are not
+counted.
 
 A reset of the block discards every AXI4-Lite transfer that it has accepted. A
 write whose address and data were taken gets no response, and a read that was

@@ -88,18 +88,21 @@ Pixel stream rules
   ``sof``. The output for such pairs is not specified.
 * The next ``sof`` pair must come at least 32 cycles after the ``eof`` pair,
   so that a new register set never meets the previous frame's last pairs.
-* After the ``eof`` pair in cycle e the engine runs from cycle e + 20 through
-  e + 4387. A ``sof`` in that time is an overrun (see :doc:`specification`,
-  Curve engine).
+* After the ``eof`` pair in cycle e the engine is busy from cycle e + 1 through
+  e + 4387 and issues its accesses from e + 20. A ``sof`` in that time is an
+  overrun (see :doc:`specification`, Curve engine).
 
 AXI4-Lite slave
 ---------------
 
 The slave handles one write and one read at a time. A write is accepted when
 ``awvalid`` and ``wvalid`` are both high: ``awready`` and ``wready`` rise together
-for one cycle, and ``bvalid`` follows in the next cycle and stays high until
-``bready``. A read is accepted with ``arready`` for one cycle, and ``rvalid``
-follows in the next cycle with the data and stays high until ``rready``. No new
+for one cycle, in the ``clk_cfg`` cycle after the first ``clk_cfg`` edge that
+samples both valids high while no write response is waiting, and ``bvalid``
+follows in the next cycle and stays high until ``bready``. A read is accepted with
+``arready`` for one cycle, which rises likewise after ``arvalid`` while no read
+response is waiting, and ``rvalid`` follows in the next cycle with the data and
+stays high until ``rready``. No new
 write is accepted while ``bvalid`` is high, and no new read while ``rvalid`` is
 high. ``bresp`` and ``rresp`` are always OKAY (0). Addresses are byte addresses;
 bits 1:0 are ignored. ``wstrb`` selects the bytes written. Unused addresses read 0
@@ -111,6 +114,9 @@ otherwise independent, and their order is free.
 
 Registers
 ---------
+
+A read accepted at a ``clk_cfg`` edge returns CTRL, STATUS and IRQ_STATUS as they
+stand in the core cycle before that edge.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +146,9 @@ Registers
      - 0 init, 1 busy, 2 overrun, 31:16 frames
      - RO, overrun W1C
      - 0
-     - init: memories initialized. busy: engine running. overrun: sticky, set at
-       an overrun. frames: completed engine runs, wraps at 16 bits
+     - init: memories initialized. busy: engine running, 0 during
+       initialization. overrun: sticky, set at an overrun. frames: completed
+       engine runs, wraps at 16 bits
    * - 0x00C
      - IRQ_ENABLE
      - 0 done, 1 overrun
@@ -220,8 +227,9 @@ Where requests meet
    * - write of 1 to CTRL.update while a request is pending
      - no effect, one copy is taken at the next ``sof``
    * - CTRL.update written in the cycles around a ``sof``
-     - the copy is taken at this ``sof`` or the next one, never half; CTRL.update
-       reads 0 once it is taken
+     - an update accepted at or before the ``clk_cfg`` edge that captures the
+       ``sof`` pair is taken at that ``sof``, and one accepted later at the next
+       ``sof``, never half; CTRL.update reads 0 once it is taken
    * - write to a staged register while an update is pending
      - the copy takes the value present in the ``sof`` cycle
    * - engine access and pixel access to one memory
@@ -230,7 +238,8 @@ Where requests meet
    * - write to a register that the engine is using
      - the engine uses the active set, so it sees the write only after an update
    * - W1C of STATUS.overrun or IRQ_STATUS in the cycle an event sets it
-     - the event wins, and the bit stays 1
+     - the event wins, and the bit stays 1: a W1C accepted at ``clk_cfg`` edge k
+       does not clear a bit that an event sets at core edge k or k - 1
    * - a pixel's histogram update and the engine's clear of that counter
      - cannot meet (see the engine row)
    * - two same-bin updates in consecutive cycles, or from both lanes
