@@ -66,7 +66,9 @@
       "+test=reset_axi +seed=7",
       "+test=extremes +seed=8",
       "+test=init +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=bins +seed=11 +regfile_collision_unknown",
+      "+test=clear +seed=12 +regfile_collision_unknown"
     ],
     "timescale": "1ns/1ps"
   },

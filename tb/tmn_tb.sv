@@ -781,6 +781,48 @@ module tmn_tb;
     drain();
   endtask
 
+  // One engine run on a single bin of window 5, whose curve the next frame reads
+  task automatic test_clear();
+    pair_t p;
+    reset_block(RESET_CYCLES);
+    bench.axi_write(12'h240, 32'h0000_4000);
+    bench.axi_write(ADDR_CTRL, 32'd3);
+    axi_wait();
+    wait_init();
+
+    for (int x = 0; x < 200; x++) begin
+      p = '0;
+      p.win0 = 4'd5;
+      p.win1 = 4'd5;
+      p.rgb0 = grey(150);
+      p.rgb1 = grey(150);
+      p.sof = x == 0;
+      p.eof = x == 199;
+      p.eol = p.eof;
+      bench.push_pair(p, 0, 1, 1'b1);
+    end
+    wait_source();
+    wait_cycles(4400);
+
+    // Engine off, so the frame below only reads the curve
+    bench.axi_write(ADDR_CTRL, 32'd2);
+    axi_wait();
+    wait_cycles(UPDATE_WINDOW + 4);
+    for (int x = 0; x < 16; x++) begin
+      p = '0;
+      p.win0 = 4'd5;
+      p.win1 = 4'd5;
+      p.rgb0 = grey(144 + x);
+      p.rgb1 = p.rgb0;
+      p.sof = x == 0;
+      p.eof = x == 15;
+      p.eol = p.eof;
+      bench.push_pair(p, 0, 1, 1'b1);
+    end
+    wait_source();
+    drain();
+  endtask
+
 
   initial begin
     bench = new();
@@ -809,6 +851,7 @@ module tmn_tb;
       "extremes": test_extremes();
       "init": test_init();
       "registers": test_registers();
+      "clear": test_clear();
       default: bench.fail($sformatf("unknown test %s", bench.test_name));
     endcase
     axi_wait();

@@ -12,12 +12,31 @@ module fakeregfile_128x64 (
 );
 
   reg [63:0] mem [0:127];
+  reg        collision_unknown;
+  reg [63:0] noise;
+  integer    seed;
 
-  // Both ports update with nonblocking assignments, so a read of the word written
-  // at the same edge returns the old data.
+  // Same-edge collision option
+  // The macro's views leave a read of the word being written undefined, so with
+  // +regfile_collision_unknown the written bits of such a read are replaced. The bench is
+  // two-state (Verilator), so they come from a generator seeded by +seed instead of x.
+  initial begin
+    collision_unknown = $test$plusargs("regfile_collision_unknown");
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    noise = {32'h9E37_79B9 ^ seed, 32'h7F4A_7C15 + seed};
+  end
+
+  // Both ports update with nonblocking assignments, so by default a read of the word
+  // written at the same edge returns the old data. The collision check takes rclk and
+  // wclk as one clock, as they are in every bank of this design.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      if (collision_unknown && wen_in && waddr_in == raddr_in) begin
+        rdata_out <= (mem[raddr_in] & ~wmask_in) | (noise & wmask_in);
+        noise <= noise * 64'd6364136223846793005 + 64'd1442695040888963407;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
     end
   end
 
