@@ -78,6 +78,12 @@ module tmn_regs
   logic                      update_ack;
   logic                      update_pending;
 
+  // copy_q: the active set copies the staged set at the next edge (below). A write with
+  // update at that edge toggles the request even though the request being copied still
+  // reads as pending: the copy acknowledges the old request and the new one is taken at
+  // the next sof.
+  logic                      copy_q;
+
   assign update_pending = update_request ^ update_ack;
 
   // write decode
@@ -175,7 +181,7 @@ module tmn_regs
       if (write_ctrl & reg_wr_strb[0]) begin
         staged_enable <= reg_wr_data[0];
       end
-      if (write_ctrl & reg_wr_strb[0] & reg_wr_data[1] & ~update_pending) begin
+      if (write_ctrl & reg_wr_strb[0] & reg_wr_data[1] & (~update_pending | copy_q)) begin
         update_request <= ~update_request;
       end
       if (write_irq_enable & reg_wr_strb[0]) begin
@@ -266,7 +272,6 @@ module tmn_regs
   // acknowledge, and reset_gate_q is the reset a cycle late.
   logic copy;
   logic copy_next;
-  logic copy_q;
   logic request_next;
   logic ack_next;
   logic active_clk;
@@ -276,7 +281,7 @@ module tmn_regs
     if (cfg_enable) begin
       if (reset_gate_q) begin
         request_next = 1'b0;
-      end else if (reg_wr & write_ctrl & reg_wr_strb[0] & reg_wr_data[1] & ~update_pending) begin
+      end else if (reg_wr & write_ctrl & reg_wr_strb[0] & reg_wr_data[1] & (~update_pending | copy_q)) begin
         request_next = ~update_request;
       end
     end
