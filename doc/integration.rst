@@ -2,8 +2,8 @@ Integration notes
 =================
 
 LOBLOLLY-TMN is a flat hard block in ASAP7 that tone-maps two pixels per cycle at
-1.06 GHz for one 7680x4320 canvas. It contains 24 SRAM macros and 154,139
-standard cells as synthesized (run 028), and it is placed in a strip of about
+1.06 GHz for one 7680x4320 canvas. It contains 24 SRAM macros and 154,204
+standard cells as synthesized (run 029), and it is placed in a strip of about
 3.5:1 between the video decoder cluster to the north and the DDR PHY row to the
 south. Its ports and registers
 are specified in :doc:`interface`.

@@ -278,3 +278,13 @@ are beside this table.
      - 0 after each ECO route's last iteration; sign-off routing, DRC and LVS passed
      - 22,870 cells, 57.5% of the core with the memories
      - ``027-eco-check-and-second-round.rst``
+   * - 028
+     - 696b486
+     - ``make signoff NUM_CORES=12`` from an empty build folder; lost with the machine during the detailed route's second iteration
+     - -1.1 near the end of the repair on global-route parasitics (log read while it ran)
+     - not read
+     - not read
+     - not read
+     - 9,804 after the detailed route's first iteration
+     - 33,116 synthesized (154,139 cells)
+     - ``028-histogram-clear-unfinished.rst``

@@ -60,7 +60,7 @@ Figures below name the run and commit that produced them (runs are recorded in `
 | routing | no overflow, no violation | no overflow at global route (1,359,514 um, run 026); 0 violations after the detailed route's seventh iteration (run 026) and after each ECO route's last (run 027); sign-off `routing` passes on 160,987 nets | router logs, runs 026 and 027; sign-off `routing`, run 027 |
 | static IR drop | 2% per rail | 1.30% on VDD and 1.25% on VSS at the worst pin | sign-off `ir`, run 027 |
 | power | | 239.6 mW at TT on the bench workload, with the memories' stated power | sign-off `power`, run 027 |
-| cells | about 50,000 planned, 1.5 times that at most by sign-off's count | 153,979 synthesized; about 135,600 by sign-off's count (buffers and ties aside); sign-off `size` passes | run 027 |
+| cells | at most 1.5 times the limits' 100,000 planned cells, that is 150,000 by sign-off's count (buffers and ties aside); the statement of work estimates about 50,000 | 135,863 by sign-off's count, 154,204 synthesized, about three times the statement of work's estimate; sign-off `size` passes | sign-off `size` on run 029's synthesized netlist (`--only size`), commit bbf486e |
 | scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 027 |
 | no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 027 |
 | clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | met: port registers within 37.4 ps of the mean at SS (`u_regs.event_previous[0]`), 35.4 at TT, 33.6 at FF; clock slew 47.3 ps at TT. Routed tree (`scripts/clock_report.tcl`, with the derates): registers 394.8 to 498.1 ps at SS (skew 103.3 ps) and 95.2 ps of skew at FF, memories 53.4 ps before the register mean at SS (run 015: skew 189.5 ps) | sign-off `clocks`, `scripts/clock_report.tcl`, run 027 |
