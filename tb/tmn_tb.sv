@@ -319,11 +319,14 @@ module tmn_tb;
     drain();
   endtask
 
-  // Register updates written at every cycle offset around a sof, at both sof phases
+  // Register updates written at every cycle offset around a sof, at both sof phases, and one that follows the copy
+  // of a pending update by one edge
   task automatic test_update();
     set_t sets [2];
     logic [31:0] data;
     longint start;
+    longint sof;
+    longint first_eof;
     int which;
     sets[0] = mixed_set(1'b0);
     sets[1] = sets[0];
@@ -334,6 +337,7 @@ module tmn_tb;
     end
     sets[1].g.knee = 24'd900000;
     bring_up(sets[0]);
+    bench.exact_update = 1'b1;
     which = 0;
     for (int phase = 0; phase < 2; phase++) begin
       for (int offset = -14; offset <= 8; offset++) begin
@@ -368,6 +372,45 @@ module tmn_tb;
     send_frame(2, 24, KIND_RANDOM);
     read_register(ADDR_CTRL, data);
     if (data[1]) bench.fail("CTRL.update reads 1 after the copy");
+    drain();
+
+    // Update pending at a sof captured between clk_cfg edges, and a new one accepted at the clk_cfg edge after it
+    reset_block(RESET_CYCLES);
+    wait_init();
+    bench.axi_write(ADDR_CTRL, 32'd2);
+    axi_wait();
+    read_register(ADDR_CTRL, data);
+    if (data != 32'd2) bench.fail($sformatf("CTRL reads %08h with an update pending, not 00000002", data));
+
+    // The slave samples the write at edge sof - 1 and accepts it at sof + 1, two core edges later
+    sof = cycle + 20;
+    while (bench.fabric_edge(sof)) sof++;
+    bench.axi_write(ADDR_CTRL, 32'd3, 4'hF, sof - 1);
+    while (cycle < sof - 2) step();
+    bench.push_frame(4, 25, KIND_SCENE);
+    wait_source();
+    axi_wait();
+    if (bench.sof_cycle != sof || bench.fabric_edge(bench.sof_cycle) || bench.update_write_edge != sof + 1) begin
+      bench.fail($sformatf("testbench: update accepted at edge %0d for a sof captured at edge %0d (planned %0d, clk_cfg edge %0d)",
+                           bench.update_write_edge, bench.sof_cycle, sof, bench.fabric_edge(bench.sof_cycle)));
+    end
+    read_register(ADDR_CTRL, data);
+    if (data != 32'd3) bench.fail($sformatf("CTRL reads %08h after an update accepted one edge after a sof, not 00000003", data));
+
+    first_eof = bench.eof_cycle;
+    while (cycle < first_eof + 198) step();
+    bench.push_frame(4, 25, KIND_SCENE);
+    wait_source();
+    if (bench.sof_cycle != first_eof + 200) begin
+      bench.fail($sformatf("testbench: second sof %0d cycles after the first eof", bench.sof_cycle - first_eof));
+    end
+    while (cycle < bench.eof_cycle + 4500) step();
+    read_register(ADDR_CTRL, data);
+    if (data != 32'd1) bench.fail($sformatf("CTRL reads %08h after the second frame's engine run, not 00000001", data));
+    read_register(ADDR_STATUS, data);
+    if (data != 32'h0001_0001) bench.fail($sformatf("STATUS reads %08h after the second frame, not 00010001", data));
+    read_register(ADDR_IRQ_STATUS, data);
+    if (data != 32'd1) bench.fail($sformatf("IRQ_STATUS reads %08h after the second frame, not 00000001", data));
     drain();
   endtask
 

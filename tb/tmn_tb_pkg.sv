@@ -284,6 +284,8 @@ package tmn_tb_pkg;
     int          uncertain_frame;
     bit          update_pending;
     longint      update_cycle;
+    longint      update_write_edge;
+    bit          exact_update;
     logic [1:0]  irq_enable;
     logic [1:0]  irq_status;
     logic        overrun_flag;
@@ -421,6 +423,7 @@ package tmn_tb_pkg;
         ADDR_CTRL: begin
           if (strb[0]) begin
             staged.g.enable = data[0];
+            if (data[1]) update_write_edge = edge_cycle;
             if (data[1]) request_update(edge_cycle);
           end
         end
@@ -453,12 +456,13 @@ package tmn_tb_pkg;
       endcase
     endfunction
 
-    // An update written within UPDATE_WINDOW cycles of a sof may be taken at that sof or the next
+    // An update written within UPDATE_WINDOW cycles of a sof may be taken at that sof or the next. With exact_update
+    // one accepted at or before the edge that captures the sof pair is taken at that sof, and a later one at the next.
     function void request_update(longint edge_cycle);
       if (update_pending) return;
       update_pending = 1'b1;
       update_cycle = edge_cycle;
-      if (in_frame && !uncertain && edge_cycle - sof_cycle <= UPDATE_WINDOW) begin
+      if (in_frame && !uncertain && !exact_update && edge_cycle - sof_cycle <= UPDATE_WINDOW) begin
         updates_uncertain++;
         uncertain = 1'b1;
         uncertain_frame = frame_id;
@@ -495,6 +499,7 @@ package tmn_tb_pkg;
       other = default_set();
       uncertain = 1'b0;
       update_pending = 1'b0;
+      update_write_edge = -1;
       irq_enable = 2'd0;
       irq_status = 2'd0;
       overrun_flag = 1'b0;
@@ -620,7 +625,7 @@ package tmn_tb_pkg;
         in_frame = 1'b1;
         sof_cycle = now;
         if (update_pending) begin
-          if (now - update_cycle > UPDATE_WINDOW) begin
+          if (exact_update || now - update_cycle > UPDATE_WINDOW) begin
             active = staged;
             update_pending = 1'b0;
           end else begin
@@ -1448,6 +1453,7 @@ package tmn_tb_pkg;
       frame_id = 0;
       sof_cycle = 0;
       eof_cycle = 0;
+      exact_update = 1'b0;
       wall_checks = 0;
       updates_at_sof = 0;
       updates_after_sof = 0;
