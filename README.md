@@ -16,12 +16,17 @@ figures are excerpted in `runs/026-excerpts/congestion.txt` (the global route),
 `runs/026-excerpts/routing.txt` (the detailed route) and `runs/027-excerpts/routing.txt` (the
 ECO's two routes).
 
-**Status: signed off (SIGNOFF PASS, run 027).** The block signs off on the reduced memory list
-with the pixel latency unchanged: the curve tables sit in sixteen 256x64 banks in place of the
-withdrawn 256x128, the bench measures 32 cycles with no spread, and sign-off passes at the level
-`tmn` in both modes at every corner, with the project checks passing and the die at its
-66,289 um2 goal. The RTL is frozen at commit f9fdff7. Timing through the memories rests on their typical-only
-views at every corner, so those figures are estimates (doc/integration.rst, Estimates).
+**Status: release 1.0 is signed off (SIGNOFF PASS, run 027) on the RTL frozen at commit
+f9fdff7, and the RTL has changed since.** Commit 696b486 makes the histogram clear reach its bank
+one edge after the engine's read, so that no read whose data is used meets a write of its own
+word, and commit bbf486e makes a CTRL write with update that is accepted at the `clk_cfg` edge of
+a copy take effect at the next `sof` instead of being lost. The bench passes on the changed RTL
+(commit b692fcc). Its layout, run 029 (`make signoff NUM_CORES=12` from an empty build folder on
+bbf486e), has passed global routing with no overflow and is in its detailed route; until it
+signs off, the layout and sign-off figures below are run 027's, of the RTL before these changes.
+Release 1.0 keeps the pixel latency at 32 cycles with the curve tables in sixteen 256x64 banks
+in place of the withdrawn 256x128. Timing through the memories rests on their typical-only views
+at every corner, so those figures are estimates (doc/integration.rst, Estimates).
 
 **Release 1.0** is run 027's final database, from the flow of commit 2f611c0; the commit that records it is tagged `v1.0`.
 `signoff run --release` on it gave SIGNOFF PASS with 28 groups passed (the recorded figures
@@ -45,10 +50,10 @@ Figures below name the run and commit that produced them (runs are recorded in `
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel latency, fixed | at most 32 cycles, same for every pair | 32, spread 0 | bench, commit f9fdff7; sign-off `goals`, run 027 |
-| throughput | 2 pixels a cycle, 1.99 Gpixel/s | 2.0 pixels a cycle, 2.12 Gpixel/s at 943 ps | bench `workload` and `bins`, commit f9fdff7; sign-off `goals`, run 027 |
-| curve rewrite after `eof` | within the 8,192-cycle gap (plan: 7,000) | 4,391 cycles to the done interrupt | bench, commit f9fdff7; sign-off `goals`, run 027 |
-| memory initialization after reset | 600 cycles | 264 (specified), first STATUS read that sees it at 267 | bench `init`, commit f9fdff7 |
+| pixel latency, fixed | at most 32 cycles, same for every pair | 32, spread 0 | bench, commit b692fcc; sign-off `goals`, run 027 |
+| throughput | 2 pixels a cycle, 1.99 Gpixel/s | 2.0 pixels a cycle, 2.12 Gpixel/s at 943 ps | bench `workload` and `bins`, commit b692fcc; sign-off `goals`, run 027 |
+| curve rewrite after `eof` | within the 8,192-cycle gap (plan: 7,000) | 4,391 cycles to the done interrupt | bench, commit b692fcc; sign-off `goals`, run 027 |
+| memory initialization after reset | 600 cycles | 264 (specified), first STATUS read that sees it at 267 | bench `init`, commit b692fcc |
 | no 256x128 memory | none in netlist or GDS | none in the synthesized and final netlists and the GDS | `scripts/check_withdrawn.py` (`make project-checks`), run 027 |
 | core clock, setup at SS | 943 ps | met: +6.3 ps in the functional mode (`rst_n` into `u_engine.t[8]`), +5.44 ns in the shift mode; +96.7 ps at TT, +147.9 ps at FF | sign-off `slack`, run 027 |
 | hold | 8 ps uncertainty, every corner | met: +21.0 ps at SS, +13.6 ps at TT, +6.8 ps at FF in the functional mode; +3.4 ps at FF in the shift mode (run 026: -0.65 ps at FF at one endpoint) | sign-off `slack`, run 027 |
@@ -64,30 +69,32 @@ Figures below name the run and commit that produced them (runs are recorded in `
 | scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 027 |
 | no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 027 |
 | clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | met: port registers within 37.4 ps of the mean at SS (`u_regs.event_previous[0]`), 35.4 at TT, 33.6 at FF; clock slew 47.3 ps at TT. Routed tree (`scripts/clock_report.tcl`, with the derates): registers 394.8 to 498.1 ps at SS (skew 103.3 ps) and 95.2 ps of skew at FF, memories 53.4 ps before the register mean at SS (run 015: skew 189.5 ps) | sign-off `clocks`, `scripts/clock_report.tcl`, run 027 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass | sign-off `coverage`, `mutants`, run 027 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass (720 of 722 lines, 285 of 288 branches; 30 of 30 and 20 of 20 mutants) | sign-off `coverage`, `mutants`, commit b692fcc |
 | DRC, LVS | clean | both pass (LVS traces the metal and vias to the cells' pins, the kit having no LVS deck; the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and the markers in rules that stock blocks break too are not judged) | sign-off `drc`, `lvs`, run 027 |
 | hand-off views | every view read back; the Liberty models within the stated tolerance of the block's own timing | all read back; models within 3.98 ps over 60 figures a corner (early clock-to-output within 32.91 ps, tolerance 40) | `make views`, run 027 |
 
-What is closed: the function (specification, model, RTL, bench passing all ten runs
-with coverage and mutants), the RTL freeze and the locked outline at its goal, the floorplan with
-its checks, the power grid (static IR drop under 2% on both rails), scan swap, stitch and shift
-on the final netlist, global routing with no overflow and detailed routing with no router
-violation, the clock tree within sign-off's limits, the timing ECO as a stage of `make final`
-that converged in two rounds, timing at every corner in both modes, the GDS, every sign-off
-check (run 027), the project's own checks, the hand-off views (`make views`, read back by the
-tools that take them, doc/integration.rst, Hand-off), and `make signoff` in one piece from a
-clean clone (run 026, with the ECO before 2f611c0). The memory plan (doc/memory_plan.rst) is
-generated from run 027's final netlist and DEF.
+What is closed on the changed RTL: the function (specification, model, RTL, and the bench
+passing all twelve runs with coverage and mutants, commit b692fcc), synthesis with sign-off's
+`size`, and placement, the tree and global routing with no overflow (run 029). What is closed
+for release 1.0 (run 027, RTL f9fdff7): the locked outline at its goal, the floorplan with its
+checks, the power grid (static IR drop under 2% on both rails), scan swap, stitch and shift on
+the final netlist, detailed routing with no router violation, the clock tree within sign-off's
+limits, the timing ECO as a stage of `make final` that converged in two rounds, timing at every
+corner in both modes, the GDS, every sign-off check, the project's own checks and the hand-off
+views (`make views`, read back by the tools that take them, doc/integration.rst, Hand-off). The
+memory plan (doc/memory_plan.rst) is generated from run 027's final netlist and DEF. The timing
+ECO is a stage of `make final` and runs in every layout; no other ECO or metal-change script
+exists in the tree.
 
 CI aims at 20 minutes. Clean clones with an empty HOME, step times in min:s:
 
-| step | 91da8bf | c5861bc | 1440504 | a7e9176 | ad4f1ab | ae3c883 | 84a15f4 | 61e31d6 |
-|---|---|---|---|---|---|---|---|---|
-| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 | 8:24 | 6:25 | 5:21 | 4:40 | 3:12 |
-| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 | 13:55 | 9:06 | 7:26 | 6:43 | 4:50 |
-| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 | 11:37 | 7:45 | 6:06 | 6:11 | 4:24 |
-| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 | 5:02 | 3:34 | 3:04 | 3:14 | 1:47 |
-| whole run | 43:49 | 41:33 | 30:35 | 30:34 | 20:26 | 16:36 | 16:09 | 11:03 |
+| step | 91da8bf | c5861bc | 1440504 | a7e9176 | ad4f1ab | ae3c883 | 84a15f4 | 61e31d6 | 7d467d9 |
+|---|---|---|---|---|---|---|---|---|---|
+| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 | 8:24 | 6:25 | 5:21 | 4:40 | 3:12 | 6:25 |
+| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 | 13:55 | 9:06 | 7:26 | 6:43 | 4:50 | 9:31 |
+| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 | 11:37 | 7:45 | 6:06 | 6:11 | 4:24 | 7:37 |
+| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 | 5:02 | 3:34 | 3:04 | 3:14 | 1:47 | 3:13 |
+| whole run | 43:49 | 41:33 | 30:35 | 30:34 | 20:26 | 16:36 | 16:09 | 11:03 | 20:21 |
 
 A clean clone of 9784217 with an empty HOME passed `.ci/run` in 29 min 40 s, beside a tree trial
 at eight threads, one of a7e9176 in 30 min 34 s, beside two runs at four threads each, one of
@@ -105,16 +112,17 @@ step (7 to 15 minutes, ABC on one thread); a change of its settings would change
 every layout run starts from, so it is left as it is. The 20-minute aim was met at
 ae3c883 (16 min 36 s) and 84a15f4 (16 min 9 s), each beside the ECO's repair steps, and at
 61e31d6 (11 min 3 s) beside a layout run; beside
-heavier runs CI took 20 to 44 minutes.
+heavier runs CI took 20 to 44 minutes. A clean clone of 7d467d9 passed in 20 min 21 s beside run 028's tree and global route.
 
 What is open (nothing is pending in `signoff/pending`; details in the run records):
 
-- A `make signoff` of the final commit from an empty build folder. Run 027's stages before the
-  ECO are run 026's, whose inputs its commit left unchanged; such a run takes about 5 h 20 min
-  on this machine. It repeats run 026's layout only in the same folder: a synthesis of the same
-  commit in another clone gave the same 153,979 cells and 33,091.65 um2, but another order of
-  cells and nets in the netlist (Yosys keeps each cell's source path, and the path changes that
-  order), and every stage after it then differs from run 026's.
+- Sign-off of the changed RTL (696b486, bbf486e). Run 029, `make signoff NUM_CORES=12` from an
+  empty build folder on bbf486e, is in its detailed route; its record is
+  `runs/029-histogram-clear-and-update-edge.rst`. Run 028, the first layout of 696b486, was
+  lost with its machine during the detailed route (`runs/028-histogram-clear-unfinished.rst`).
+  A layout repeats exactly only in the same folder at the same thread count: a synthesis of one
+  commit in another clone gives the same cells but another order of cells and nets in the
+  netlist (Yosys keeps each cell's source path), and every stage after it then differs.
 - The ECO adds about a thousand hold buffers (978 in run 027, in two rounds), against the tens
   to a few hundred that a routed-database ECO should need. The repair after global routing
   stops at its bound of 2% of the instances (6,098 buffers), and `rst_n`'s repeater trunk is
