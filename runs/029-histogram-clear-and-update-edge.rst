@@ -27,8 +27,44 @@ run 027 unchanged. The run started at 15:07.
      - setup -158.35 ps and hold -126.60 ps before; 595 slew buffers, 4,523 hold buffers in two
        passes (the bound), setup +0.66 ps and hold -92.22 ps after, with both corners loaded.
        27 min, as in run 026, where run 028's took about 2 h
-   * - detailed route (from 16:27)
-     - 60,873 violations after the first iteration (run 026: 61,872), 23 min, peak 47.7 GB
-       with 21 GB of swap in use
+   * - detailed route (16:27 to 17:53)
+     - 0 violations after the eighth iteration (60,873, 9,978, 7,564, 241, 7, 5, 5, 0; run
+       026: 61,872 after the first), 1,104,237 um, 1 h 26 min, peak 48.9 GB with up to 21 GB
+       of swap in use
 
-The global-route and repair lines are excerpted in ``029-excerpts/global-route.txt``.
+The global-route and repair lines are excerpted in ``029-excerpts/global-route.txt``, the
+detailed route's and the ECO's first route in ``029-excerpts/routing.txt``.
+
+ECO, round 1
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - clock (2)
+     - register mean 418.9 ps at SS; 69 clock pins outside the limits, all hung on another net
+       of their branch, wires of 31 clock nets removed
+   * - hold at ``clk_cfg`` registers (3, 4)
+     - fast corner 16 buffers; slow corner none
+   * - shift-mode hold (5)
+     - 63 buffers in two passes
+   * - main repair (6)
+     - 888 nets of the input ports' repeater trees held out of hold repair; slew 28 buffers on
+       25 nets, setup 3 buffers and 10 resized cells, hold 699 buffers on 688 endpoints; 749
+       cells changed, wires of 1,929 nets removed
+   * - route (7)
+     - 2,854 nets, 0 violations after the fifth iteration (6,548, 401, 306, 8), 18:17 to
+       19:17, peak 47.7 GB
+   * - threshold-voltage pass (8)
+     - 186 swaps, setup -0.73 ps with both corners loaded
+   * - check (9, 10)
+     - SS: setup -0.7 ps, hold +23.9 ps, port registers up to 50.1 ps from the mean of 419.4
+       ps (7 beyond 47.2), clock slew up to 86.7 ps (14 pins over 60). FF: setup +138.8 ps,
+       hold -4.3 ps, port registers within 43.9 ps of the mean. Both checks left the marker
+       for a second round
+
+Round 1 added 778 hold buffers (16 at the ``clk_cfg`` registers, 63 in the shift mode, 699 in the
+main repair), against 931 in run 027's first round. Round 2 started at 19:27; its clock step
+moved 31 clock pins.

@@ -288,3 +288,13 @@ are beside this table.
      - 9,804 after the detailed route's first iteration
      - 33,116 synthesized (154,139 cells)
      - ``028-histogram-clear-unfinished.rst``
+   * - 029
+     - bbf486e
+     - ``make signoff NUM_CORES=12`` from an empty build folder: synthesis through the detailed route, the ECO's first round with its check; the second round was running when this row was written, so no sign-off yet
+     - +0.66 after the repair on global-route parasitics (both corners); -0.7 at the ECO's first check (SS)
+     - not read
+     - 4,523 buffers after global routing (bound), 778 in the ECO's first round; -4.3 at FF at its check
+     - none (1,358,666 um)
+     - 0 after the detailed route's eighth iteration and the first ECO route's fifth
+     - 33,119 synthesized (154,204 cells)
+     - ``029-histogram-clear-and-update-edge.rst``

@@ -22,8 +22,8 @@ one edge after the engine's read, so that no read whose data is used meets a wri
 word, and commit bbf486e makes a CTRL write with update that is accepted at the `clk_cfg` edge of
 a copy take effect at the next `sof` instead of being lost. The bench passes on the changed RTL
 (commit b692fcc). Its layout, run 029 (`make signoff NUM_CORES=12` from an empty build folder on
-bbf486e), has passed global routing with no overflow and is in its detailed route; until it
-signs off, the layout and sign-off figures below are run 027's, of the RTL before these changes.
+bbf486e), has routed with no overflow and no violation, and its timing ECO was in its second
+round when this was written (`runs/029-histogram-clear-and-update-edge.rst`); until it signs off, the layout and sign-off figures below are run 027's, of the RTL before these changes.
 Release 1.0 keeps the pixel latency at 32 cycles with the curve tables in sixteen 256x64 banks
 in place of the withdrawn 256x128. Timing through the memories rests on their typical-only views
 at every corner, so those figures are estimates (doc/integration.rst, Estimates).
@@ -75,7 +75,8 @@ Figures below name the run and commit that produced them (runs are recorded in `
 
 What is closed on the changed RTL: the function (specification, model, RTL, and the bench
 passing all twelve runs with coverage and mutants, commit b692fcc), synthesis with sign-off's
-`size`, and placement, the tree and global routing with no overflow (run 029). What is closed
+`size`, placement, the tree, global routing with no overflow and detailed routing with no
+violation (run 029). What is closed
 for release 1.0 (run 027, RTL f9fdff7): the locked outline at its goal, the floorplan with its
 checks, the power grid (static IR drop under 2% on both rails), scan swap, stitch and shift on
 the final netlist, detailed routing with no router violation, the clock tree within sign-off's
@@ -117,7 +118,9 @@ heavier runs CI took 20 to 44 minutes. A clean clone of 7d467d9 passed in 20 min
 What is open (nothing is pending in `signoff/pending`; details in the run records):
 
 - Sign-off of the changed RTL (696b486, bbf486e). Run 029, `make signoff NUM_CORES=12` from an
-  empty build folder on bbf486e, is in its detailed route; its record is
+  empty build folder on bbf486e, routed clean, and its timing ECO's first round ended with
+  setup -0.7 ps at SS, hold -4.3 ps at FF and 7 port registers beyond sign-off's limit, which
+  its second round repairs; its record is
   `runs/029-histogram-clear-and-update-edge.rst`. Run 028, the first layout of 696b486, was
   lost with its machine during the detailed route (`runs/028-histogram-clear-unfinished.rst`).
   A layout repeats exactly only in the same folder at the same thread count: a synthesis of one
