@@ -66,5 +66,44 @@ ECO, round 1
        for a second round
 
 Round 1 added 778 hold buffers (16 at the ``clk_cfg`` registers, 63 in the shift mode, 699 in the
-main repair), against 931 in run 027's first round. Round 2 started at 19:27; its clock step
-moved 31 clock pins.
+main repair), against 931 in run 027's first round.
+
+ECO, round 2
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - clock (11)
+     - register mean 419.4 ps at SS; 31 clock pins outside the limits, moved (``pair_rgb0`` and
+       ``pair_eol`` among them, from 37.5 to 46.8 ps to about 31 ps from the mean)
+   * - hold at ``clk_cfg`` registers (12, 13)
+     - none failing at either corner
+   * - shift-mode hold (14)
+     - 6 buffers
+   * - main repair (15)
+     - 894 nets of the input ports' repeater trees held out; hold 140 buffers, 145 cells
+       changed, wires of 347 nets removed
+   * - route (16)
+     - 521 nets from 19:48; 1,367 violations after the first iteration and 100 after the
+       second, still routing at 20:28, when this record was written
+
+What the run has not done yet: the rest of round 2 (the route, the threshold-voltage pass and
+the check at each corner), fill, the GDS, the project checks, the views and ``signoff run
+--record``. It has no sign-off, and the figures of release 1.0 (run 027) stay those of the RTL
+before 696b486. The databases up to ``5_2_route_eco_15.odb`` are saved in the run's build
+folder. The flow's own stages judge staleness by file date, so a later checkout, whose files are
+all newer, would rebuild from synthesis under ``make signoff``; the ECO's stage restarts from
+``5_2_route_pre_eco.odb`` by checksum.
+
+What it decided so far
+----------------------
+
+- The changed RTL lays out like the frozen one: the same outline and memory plan, no overflow at
+  global route, a detailed route with no violation in about the same time, and setup met after
+  the repair on global-route parasitics.
+- The ECO needed fewer hold buffers than in run 027 (778 against 931 in round 1), and round 2
+  again follows from port registers that the first route left beyond the limit and a small hold
+  miss at FF.

@@ -290,7 +290,7 @@ are beside this table.
      - ``028-histogram-clear-unfinished.rst``
    * - 029
      - bbf486e
-     - ``make signoff NUM_CORES=12`` from an empty build folder: synthesis through the detailed route, the ECO's first round with its check; the second round was running when this row was written, so no sign-off yet
+     - ``make signoff NUM_CORES=12`` from an empty build folder: synthesis through the detailed route, the ECO's first round with its check, and the second round up to its route, which was running at 20:28 when this row was written; no sign-off yet
      - +0.66 after the repair on global-route parasitics (both corners); -0.7 at the ECO's first check (SS)
      - not read
      - 4,523 buffers after global routing (bound), 778 in the ECO's first round; -4.3 at FF at its check
