@@ -423,8 +423,10 @@ package tmn_tb_pkg;
         ADDR_CTRL: begin
           if (strb[0]) begin
             staged.g.enable = data[0];
-            if (data[1]) update_write_edge = edge_cycle;
-            if (data[1]) request_update(edge_cycle);
+            if (data[1]) begin
+              update_write_edge = edge_cycle;
+              request_update(edge_cycle);
+            end
           end
         end
         ADDR_STATUS: begin

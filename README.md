@@ -120,7 +120,7 @@ What is open (nothing is pending in `signoff/pending`; details in the run record
 - Sign-off of the changed RTL (696b486, bbf486e). Run 029, `make signoff NUM_CORES=12` from an
   empty build folder on bbf486e, routed clean, and its timing ECO's first round ended with
   setup -0.7 ps at SS, hold -4.3 ps at FF and 7 port registers beyond sign-off's limit, which
-  its second round repairs (146 hold buffers and 31 clock moves, its route running when this
+  its second round works on (146 hold buffers and 31 clock moves, its route running when this
   was written); fill, the GDS, the project checks, the views and sign-off have not run. Its record is
   `runs/029-histogram-clear-and-update-edge.rst`. Run 028, the first layout of 696b486, was
   lost with its machine during the detailed route (`runs/028-histogram-clear-unfinished.rst`).
