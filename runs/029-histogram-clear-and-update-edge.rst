@@ -87,12 +87,22 @@ ECO, round 2
      - 894 nets of the input ports' repeater trees held out; hold 140 buffers, 145 cells
        changed, wires of 347 nets removed
    * - route (16)
-     - 521 nets from 19:48; 1,367 violations after the first iteration and 100 after the
-       second, still routing at 20:28, when this record was written
+     - 521 nets, 0 violations after the sixth iteration (1,367, 100, 70, 3, 3), 19:48 to about
+       20:38
+   * - threshold-voltage pass (17)
+     - 12 swaps
+   * - check (18, 19)
+     - SS: setup +8.6 ps, hold +7.9 ps, port registers within 46.3 ps of the mean (limit
+       47.15), clock slew up to 77.9 ps (12 pins over 60). FF: setup +139.5 ps, hold -8.2 ps.
+       The ECO has two rounds, so the flow went on to fill (20:42) with these misses in the
+       flow's reading
 
-What the run has not done yet: the rest of round 2 (the route, the threshold-voltage pass and
-the check at each corner), fill, the GDS, the project checks, the views and ``signoff run
---record``. It has no sign-off, and the figures of release 1.0 (run 027) stay those of the RTL
+The second round did not converge: the FF hold miss grew from -4.3 to -8.2 ps and 12 clock
+pins stay over 60 ps of slew at SS (sign-off judges clock slew at TT). Sign-off's own reading
+of this database has not been made.
+
+What the run has not done yet: the final report and GDS were running at 20:47, when this record
+was last written; the project checks, the views and ``signoff run --record`` follow. It has no sign-off, and the figures of release 1.0 (run 027) stay those of the RTL
 before 696b486. The databases up to ``5_2_route_eco_15.odb`` are saved in the run's build
 folder. The flow's own stages judge staleness by file date, so a later checkout, whose files are
 all newer, would rebuild from synthesis under ``make signoff``; the ECO's stage restarts from
@@ -104,6 +114,7 @@ What it decided so far
 - The changed RTL lays out like the frozen one: the same outline and memory plan, no overflow at
   global route, a detailed route with no violation in about the same time, and setup met after
   the repair on global-route parasitics.
-- The ECO needed fewer hold buffers than in run 027 (778 against 931 in round 1), and round 2
-  again follows from port registers that the first route left beyond the limit and a small hold
-  miss at FF.
+- The ECO needed fewer hold buffers than in run 027 (778 against 931 in round 1), but two rounds
+  did not close it: after round 2 the flow reads hold -8.2 ps at FF and clock slew up to 77.9
+  ps at SS. A third round, or a hold margin at FF in the ECO's main repair, is the next step if
+  sign-off confirms the miss.

@@ -290,10 +290,10 @@ are beside this table.
      - ``028-histogram-clear-unfinished.rst``
    * - 029
      - bbf486e
-     - ``make signoff NUM_CORES=12`` from an empty build folder: synthesis through the detailed route, the ECO's first round with its check, and the second round up to its route, which was running at 20:28 when this row was written; no sign-off yet
-     - +0.66 after the repair on global-route parasitics (both corners); -0.7 at the ECO's first check (SS)
+     - ``make signoff NUM_CORES=12`` from an empty build folder: synthesis through the detailed route, the ECO in two rounds (each route clean), ending at hold -8.2 ps at FF in the flow's check; fill and the final report were running when this row was written; no sign-off yet
+     - +0.66 after the repair on global-route parasitics (both corners); +8.6 at the ECO's last check (SS)
      - not read
-     - 4,523 buffers after global routing (bound), 778 in the ECO's first round; -4.3 at FF at its check
+     - 4,523 buffers after global routing (bound), 924 in the ECO (778 and 146); -8.2 at FF at its last check
      - none (1,358,666 um)
      - 0 after the detailed route's eighth iteration and the first ECO route's fifth
      - 33,119 synthesized (154,204 cells)

@@ -22,8 +22,8 @@ one edge after the engine's read, so that no read whose data is used meets a wri
 word, and commit bbf486e makes a CTRL write with update that is accepted at the `clk_cfg` edge of
 a copy take effect at the next `sof` instead of being lost. The bench passes on the changed RTL
 (commit b692fcc). Its layout, run 029 (`make signoff NUM_CORES=12` from an empty build folder on
-bbf486e), has routed with no overflow and no violation, and its timing ECO was in its second
-round when this was written (`runs/029-histogram-clear-and-update-edge.rst`); until it signs off, the layout and sign-off figures below are run 027's, of the RTL before these changes.
+bbf486e), has routed with no overflow and no violation, and its timing ECO ended after two rounds
+with a hold miss of 8.2 ps at FF in the flow's reading (`runs/029-histogram-clear-and-update-edge.rst`); until it signs off, the layout and sign-off figures below are run 027's, of the RTL before these changes.
 Release 1.0 keeps the pixel latency at 32 cycles with the curve tables in sixteen 256x64 banks
 in place of the withdrawn 256x128. Timing through the memories rests on their typical-only views
 at every corner, so those figures are estimates (doc/integration.rst, Estimates).
@@ -119,9 +119,11 @@ What is open (nothing is pending in `signoff/pending`; details in the run record
 
 - Sign-off of the changed RTL (696b486, bbf486e). Run 029, `make signoff NUM_CORES=12` from an
   empty build folder on bbf486e, routed clean, and its timing ECO's first round ended with
-  setup -0.7 ps at SS, hold -4.3 ps at FF and 7 port registers beyond sign-off's limit, which
-  its second round works on (146 hold buffers and 31 clock moves, its route running when this
-  was written); fill, the GDS, the project checks, the views and sign-off have not run. Its record is
+  setup -0.7 ps at SS, hold -4.3 ps at FF and 7 port registers beyond sign-off's limit, and its
+  second round (146 hold buffers, 31 clock moves, route clean) ended with setup +8.6 ps and
+  hold +7.9 ps at SS but hold -8.2 ps at FF and 12 clock pins over 60 ps of slew at SS, in the
+  flow's reading. The final report and GDS were running when this was written; the project
+  checks, the views and sign-off have not run. Its record is
   `runs/029-histogram-clear-and-update-edge.rst`. Run 028, the first layout of 696b486, was
   lost with its machine during the detailed route (`runs/028-histogram-clear-unfinished.rst`).
   A layout repeats exactly only in the same folder at the same thread count: a synthesis of one
