@@ -56,7 +56,8 @@ final: eco
 # TMN_STAGE_OUTPUT, each step reading what the one before wrote. A step written SCRIPT=CORNERS@again
 # runs only if a step before it in the same run left a marker STEM_NAME_INDEX.full (the ECO's route
 # writes one when it had to route the whole design again, the ECO's check when the result misses a
-# limit); otherwise its input passes on unchanged.
+# limit); otherwise its input passes on unchanged. A step written SCRIPT=CORNERS@last runs only if
+# a marker was left at or after the first step marked @again, that is, by the second round.
 # A flow result newer than the stage's last run is kept as STEM_pre_NAME.odb, which the first step
 # reads, so that the stage runs again from the same start whenever its scripts or the FILES they
 # source change; the stamp STEM_NAME.done holds their checksum. The last step's database is copied
@@ -69,11 +70,24 @@ define TMN_DB_STAGE
 	fi
 	sum=$$(cat $(sort $(foreach step,$(3),$(firstword $(subst =, ,$(step))))) $(4) | sha1sum); \
 	if [ "$$(cat $(TMN_RESULTS)/$(1)_$(2).done 2>/dev/null)" != "$$sum" ]; then \
-	  rm -f $(TMN_RESULTS)/$(1)_$(2).odb $(TMN_RESULTS)/$(1)_$(2)_*.full; input=$(1)_pre_$(2); index=0; \
+	  rm -f $(TMN_RESULTS)/$(1)_$(2).odb $(TMN_RESULTS)/$(1)_$(2)_*.full; input=$(1)_pre_$(2); index=0; again=0; \
 	  for step in $(3); do \
 	    index=$$((index + 1)); output=$(1)_$(2)_$$index; corners=$${step#*=}; \
+	    if [ "$${corners%@last}" != "$$corners" ]; then \
+	      corners=$${corners%@last}; needed=0; \
+	      for marker in $(TMN_RESULTS)/$(1)_$(2)_*.full; do \
+	        number=$${marker##*_}; number=$${number%.full}; \
+	        if [ -f "$$marker" ] && [ "$$again" -gt 0 ] && [ "$$number" -ge "$$again" ]; then needed=1; fi; \
+	      done; \
+	      if [ "$$needed" = 0 ]; then \
+	        echo "$$output: $${step%%=*} not needed in the last round, its input passes on"; \
+	        cp -p $(TMN_RESULTS)/$$input.odb $(TMN_RESULTS)/$$output.odb || exit 1; \
+	        input=$$output; continue; \
+	      fi; \
+	    fi; \
 	    if [ "$${corners%@again}" != "$$corners" ]; then \
 	      corners=$${corners%@again}; \
+	      if [ "$$again" = 0 ]; then again=$$index; fi; \
 	      if ! ls $(TMN_RESULTS)/$(1)_$(2)_*.full >/dev/null 2>&1; then \
 	        echo "$$output: $${step%%=*} not needed again, its input passes on"; \
 	        cp -p $(TMN_RESULTS)/$$input.odb $(TMN_RESULTS)/$$output.odb || exit 1; \
@@ -103,11 +117,18 @@ endef
 # hold -27.3 ps at FF and 146 slew misses after its full route), and when the check finds a miss
 # the route has laid the repaired nets otherwise than their estimates (run 026: six port registers
 # and one hold check at FF); either way the steps from the clock step on run a second time on the
-# new wires (the steps marked @again).
-TMN_ECO_REPAIR = flow/tmn/eco_clock.tcl=slow flow/tmn/eco_cfg.tcl=fast flow/tmn/eco_cfg.tcl=slow \
+# new wires (the steps marked @again). When the second round's check or route leaves a marker, a
+# last round runs (the steps marked @last): its first step takes clock pins over the slew bar to
+# the nearest net of their branch (flow/tmn/eco_slew.tcl) in place of the clock step, whose long
+# moves gave run 029 its clock slew and hold misses after two rounds, and the round's other steps
+# are those of the rounds before. Whatever its check finds, the flow goes on to fill.
+TMN_ECO_AFTER_CLOCK = flow/tmn/eco_cfg.tcl=fast flow/tmn/eco_cfg.tcl=slow \
   flow/tmn/eco_shift.tcl=slow+fast flow/tmn/eco.tcl=slow+fast flow/tmn/eco_route.tcl=slow \
   flow/tmn/eco_vt.tcl=slow+fast flow/tmn/eco_check.tcl=slow flow/tmn/eco_check.tcl=fast
-TMN_ECO_STEPS = flow/tmn/eco_names.tcl=slow $(TMN_ECO_REPAIR) $(addsuffix @again,$(TMN_ECO_REPAIR))
+TMN_ECO_REPAIR = flow/tmn/eco_clock.tcl=slow $(TMN_ECO_AFTER_CLOCK)
+TMN_ECO_LAST = flow/tmn/eco_slew.tcl=slow $(TMN_ECO_AFTER_CLOCK)
+TMN_ECO_STEPS = flow/tmn/eco_names.tcl=slow $(TMN_ECO_REPAIR) $(addsuffix @again,$(TMN_ECO_REPAIR)) \
+  $(addsuffix @last,$(TMN_ECO_LAST))
 eco: route
 	$(call TMN_DB_STAGE,5_2_route,eco,$(TMN_ECO_STEPS),flow/tmn/hold_scope.tcl flow/tmn/routed.tcl flow/tmn/clock_tree.tcl)
 

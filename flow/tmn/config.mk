@@ -140,6 +140,9 @@ export TMN_ECO_CLOCK_REACH_UM ?= 40
 export TMN_ECO_CLOCK_PORT_REACH_UM ?= 60
 export TMN_ECO_CLOCK_MAX_PINS ?= 32
 export TMN_ECO_CLOCK_MAX_ADDED ?= 6
+# The ECO's last round (flow/tmn/eco_slew.tcl): a port register that a slow clock pin takes to
+# another net keeps this margin to the port limit on its new net, in the flow's reading
+export TMN_ECO_SLEW_PORT_MARGIN_PS ?= 5
 # Slew and capacitance are repaired on estimated wires with 20% to spare. In run 012 the tree
 # step's repair found 14 slew violations on placement parasitics, and sign-off found 2,291 pins
 # over the 320 ps slew limit at SS on the routed layout (BUFx2 stages of fanout 10 in the register

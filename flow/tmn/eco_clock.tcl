@@ -24,9 +24,14 @@
 # the same number of inverters), so a register never changes its clock or its gate. Both nets lose their
 # wires and the ECO's route lays them again; the hold and setup repairs after this step time them
 # on placement estimates beside the routed parasitics (flow/tmn/routed.tcl).
+#
+# In the ECO's last round (flow/tmn/eco_slew.tcl sets tmn_eco_clock_nearest) the step moves only
+# clock pins over the slew bar, each to the nearest net of its branch that keeps it within the
+# limits, as flow/tmn/eco_slew.tcl explains.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TMN_FLOW)/routed.tcl
 source $::env(TMN_FLOW)/clock_tree.tcl
+set nearest_mode [info exists ::tmn_eco_clock_nearest]
 set start $::env(RESULTS_DIR)/$::env(TMN_STAGE_INPUT)
 load_design $::env(TMN_STAGE_INPUT).odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -103,6 +108,12 @@ set window [expr {$::env(TMN_PORT_WINDOW_PCT) / 100.0 * $period - $::env(TMN_ECO
 # the narrower window: one just outside that window stays where it is, as its own net keeps its
 # wires unless another of its pins moves
 set trigger [expr {$::env(TMN_PORT_WINDOW_PCT) / 100.0 * $period - $::env(TMN_ECO_CLOCK_TRIGGER_PS)}]
+if {$nearest_mode} {
+  # the last round moves no pin for its port distance, and a port register may go anywhere that
+  # the ECO's check would pass, less the margin for the load that it adds to its new net
+  set trigger 1e9
+  set window [expr {$::env(TMN_PORT_WINDOW_PCT) / 100.0 * $period - $::env(TMN_ECO_SLEW_PORT_MARGIN_PS)}]
+}
 set slew_bar $::env(TMN_ECO_CLOCK_SLEW_PS)
 set reach [expr {$::env(TMN_ECO_CLOCK_REACH_UM) * $dbu}]
 set port_reach [expr {$::env(TMN_ECO_CLOCK_PORT_REACH_UM) * $dbu}]
@@ -141,7 +152,7 @@ utl::info FLW 960 [format "Clock step: register mean %.1f ps at SS; %d clock pin
 # after; that net gave pins away in the same step and was laid again, and sign-off found frames[9]
 # 55.8 ps after the mean. The same befell pair_rgb1[5] (+21.2 ps expected, +51.4 found).
 proc tmn_eco_clock_candidate {net parity nets x y limit arrival port added} {
-  global mean window slew_bar dbu
+  global mean window slew_bar dbu nearest_mode
   set best ""
   set best_cost 1e9
   dict for {candidate_name candidate} $nets {
@@ -198,6 +209,7 @@ proc tmn_eco_clock_candidate {net parity nets x y limit arrival port added} {
       if {abs($new_arrival - $mean) > abs($arrival - $mean) + 20.0 && abs($new_arrival - $arrival) > 20.0} continue
       set cost [expr {abs($new_arrival - $arrival)}]
     }
+    if {$nearest_mode} { set cost $nearest_distance }
     if {$cost < $best_cost} {
       set best [list $candidate_net $new_arrival $new_slew [expr {$nearest_distance / double($dbu)}]]
       set best_cost $cost
@@ -222,7 +234,7 @@ dict for {name fault} $faults {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set reaches [list $reach]
-  if {$port} { lappend reaches $port_reach }
+  if {$port || $nearest_mode} { lappend reaches $port_reach }
   foreach limit $reaches {
     set best [tmn_eco_clock_candidate $net $parity [dict get $branches [$root getName]] $x $y $limit \
       $arrival $port $added]
