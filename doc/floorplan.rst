@@ -255,7 +255,11 @@ net by its latest pin and keep the wider margin because the route lays both nets
 put the moved registers' clock 6 to 17 ps later than the placement estimate in run 026. The
 ECO's hold and setup repairs follow, then its route, and a check of the routed result at each
 corner alone sends the ECO round again when a limit is missed (run 027: two rounds, port
-registers within 37.4 ps of the mean at SS). After the tree is built the
+registers within 37.4 ps of the mean at SS). When the second round's check still finds a miss,
+a last round takes each clock pin with too slow an edge to the nearest net of its branch that
+keeps it within the limits, and repairs hold once more, with no move for distance from the mean
+(run 029: three rounds, port registers within 44.2 ps of the mean at SS and clock slew 50.4 ps
+at TT in sign-off). After the tree is built the
 step stops if any memory or gate clock pin is behind a gate. The SDC is read again,
 so that the port budgets follow the real clock arrival, and slew and setup are
 repaired with the slow corner alone.

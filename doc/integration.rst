@@ -270,8 +270,8 @@ the tool that takes it. ``make signoff`` runs it after the project's own checks.
 views are made at SS, TT and FF, each with the platform's Liberty for the flow's
 threshold-voltage flavours and the memories' typical-only views.
 
-The figures in this section come from ``make views`` and sign-off in run 027 (commit 2f611c0),
-whose sign-off passed every check.
+The figures in this section come from ``make views`` and sign-off in run 029 (RTL bbf486e, flow
+of commit da6ba5c), whose sign-off passed every check.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ whose sign-off passed every check.
    * - netlist
      - ``tmn_top.v``, ``tmn_top.pg.v``
      - Verilog of the final database without and with supply pins. Fill, tap and decap cells are
-       left out. The netlist with supply pins links with the kit's LEFs, and none of its 160,122
+       left out. The netlist with supply pins links with the kit's LEFs, and none of its 158,810
        instances has an open supply pin.
    * - SPEF
      - ``tmn_top.SS.spef``, ``tmn_top.TT.spef``, ``tmn_top.FF.spef``
@@ -313,7 +313,7 @@ whose sign-off passed every check.
        centre in um.
 
 The memory plan (:doc:`memory_plan`) lists every macro instance with its shape and its place in
-run 027's final database. ``scripts/check_withdrawn.py`` finds no 256x128 shape in that run's
+run 029's final database. ``scripts/check_withdrawn.py`` finds no 256x128 shape in that run's
 synthesized and final netlists or in its GDS.
 
 Abstract, pins and power
@@ -361,7 +361,7 @@ be counted twice. It has no derate either, so the chip applies its own OCV to it
 appear in it as plain pins.
 
 The model carries only the late clock-to-output of each output. The earliest arrival at an
-output can come up to 40 ps sooner (32.9 ps measured at SS in run 027), so the chip must keep 40 ps of hold
+output can come up to 40 ps sooner (33.5 ps measured at SS in run 029), so the chip must keep 40 ps of hold
 margin on every path that starts at an output of the block.
 
 ``make views`` holds each corner's model to the block's own flat timing (OpenSTA on the netlist
@@ -369,7 +369,7 @@ and SPEF views) at 30 sampled ports, 16 inputs and 14 outputs, with every port d
 against ``clk``. Setup, hold and the late clock-to-output may differ by
 ``TMN_MODEL_TOLERANCE_PS`` (5 ps), and the early clock-to-output by
 ``TMN_MODEL_EARLY_TOLERANCE_PS`` (40 ps), both set in ``flow/views.mk``. The largest differences
-on run 027 were these (ps):
+on run 029 were these (ps):
 
 .. list-table::
    :header-rows: 1
@@ -380,16 +380,16 @@ on run 027 were these (ps):
      - early clock-to-output
    * - SS
      - 0.00
-     - 3.38
-     - 32.91
+     - 2.39
+     - 33.46
    * - TT
      - 0.00
-     - 3.22
-     - 23.04
+     - 2.09
+     - 23.64
    * - FF
      - 0.00
-     - 3.98
-     - 17.75
+     - 1.86
+     - 18.95
 
 There is no model of the scan shift mode. Its port budgets are in the ``shift`` SDC.
 
@@ -406,12 +406,12 @@ of its figures that 10% is lost, and the chip's own OCV does not restore it.
 IR drop
 ~~~~~~~
 
-Sign-off's ``ir`` check on run 027 gives a static drop of 1.30% on VDD and 1.25% on VSS at the
+Sign-off's ``ir`` check on run 029 gives a static drop of 1.31% on VDD and 1.18% on VSS at the
 worst pin, against the block's 2% per rail. It uses the bench workload's power with 4 mW for each
 ``fakeram_256x64`` and 5 mW for each ``fakeregfile_128x64``, and it takes the M9 straps as the
 sources (:doc:`floorplan`, Power grid). The drop in the chip's grid down to those straps is not
 in that figure and adds to it. If the chip holds the sum to 2% of the rail, its own grid may drop
-at most 0.70% on VDD and 0.75% on VSS at the block's straps. How the rail budget is shared
+at most 0.69% on VDD and 0.82% on VSS at the block's straps. How the rail budget is shared
 between the chip and the block is for the chip to set.
 
 Rules for each instance

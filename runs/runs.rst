@@ -290,11 +290,11 @@ are beside this table.
      - ``028-histogram-clear-unfinished.rst``
    * - 029
      - bbf486e
-     - ``make signoff NUM_CORES=12`` from an empty build folder: synthesis through the detailed route, the ECO in two rounds (each route clean), ending at hold -8.2 ps at FF in the flow's check; fill and the final report were running when this row was written; no sign-off yet
-     - +0.66 after the repair on global-route parasitics (both corners); +8.6 at the ECO's last check (SS)
-     - not read
-     - 4,523 buffers after global routing (bound), 924 in the ECO (778 and 146); -8.2 at FF at its last check
+     - ``make signoff NUM_CORES=12`` from an empty build folder through the ECO's second round (each route clean): first sign-off SIGNOFF FAIL (hold -8.2 at FF, clock slew 73.0 ps at TT on 8 pins); then the ECO's last round of da6ba5c on the saved database (19 slow clock pins to their nearest net, 32 hold buffers, 193 nets routed clean), fill, the GDS, the project checks, the views and ``signoff run --record``: SIGNOFF PASS
+     - +0.66 after the repair on global-route parasitics (both corners); sign-off +7.7 at SS
+     - 0
+     - 4,523 buffers after global routing (bound), 956 in the ECO (778, 146 and 32); sign-off met at every corner in both modes, +7.3 at FF, +1.4 at FF in the shift mode
      - none (1,358,666 um)
-     - 0 after the detailed route's eighth iteration and the first ECO route's fifth
-     - 33,119 synthesized (154,204 cells)
+     - 0 after the detailed route's eighth iteration and each ECO route's last; sign-off routing, DRC and LVS passed
+     - 33,119 synthesized (154,204 cells); 22,765 cells, 57.4% of the core with the memories
      - ``029-histogram-clear-and-update-edge.rst``

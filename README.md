@@ -10,82 +10,77 @@ in place of the withdrawn 256x128 shape, with no added latency.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run 027 (the flow's own final image, `make pictures
-RUN=027`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
-figures are excerpted in `runs/026-excerpts/congestion.txt` (the global route),
-`runs/026-excerpts/routing.txt` (the detailed route) and `runs/027-excerpts/routing.txt` (the
-ECO's two routes).
+The picture is the routed layout of run 029 (the flow's own final image, `make pictures
+RUN=029`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
+figures are excerpted in `runs/029-excerpts/global-route.txt` (the global route and the repair
+on its parasitics) and `runs/029-excerpts/routing.txt` (the detailed route and the ECO's first
+route).
 
-**Status: release 1.0 is signed off (SIGNOFF PASS, run 027) on the RTL frozen at commit
-f9fdff7, and the RTL has changed since.** Commit 696b486 makes the histogram clear reach its bank
-one edge after the engine's read, so that no read whose data is used meets a write of its own
-word, and commit bbf486e makes a CTRL write with update that is accepted at the `clk_cfg` edge of
-a copy take effect at the next `sof` instead of being lost. The bench passes on the changed RTL
-(commit b692fcc). Its layout, run 029 (`make signoff NUM_CORES=12` from an empty build folder on
-bbf486e), has routed with no overflow and no violation, and its timing ECO ended after two rounds
-with a hold miss of 8.2 ps at FF in the flow's reading (`runs/029-histogram-clear-and-update-edge.rst`); until it signs off, the layout and sign-off figures below are run 027's, of the RTL before these changes.
-Release 1.0 keeps the pixel latency at 32 cycles with the curve tables in sixteen 256x64 banks
-in place of the withdrawn 256x128. Timing through the memories rests on their typical-only views
-at every corner, so those figures are estimates (doc/integration.rst, Estimates).
+**Status: the current RTL (commit bbf486e) is signed off: SIGNOFF PASS in run 029, in both
+modes at every corner, with the project's own checks passing and the views read back.** Against
+the RTL frozen for release 1.0 (f9fdff7) it carries two changes: commit 696b486 makes the
+histogram clear reach its bank one edge after the engine's read, so that no read whose data is
+used meets a write of its own word, and commit bbf486e makes a CTRL write with update that is
+accepted at the `clk_cfg` edge of a copy take effect at the next `sof` instead of being lost.
+The bench figures come from commit b692fcc. Run 029 (`runs/029-histogram-clear-and-update-edge.rst`)
+is `make signoff NUM_CORES=12` from an empty build folder on bbf486e through the timing ECO's
+second round. Its first sign-off failed on hold at FF (-8.2 ps at `pair_eol`) and on clock slew
+at TT (73.0 ps on 8 pins), both left by the ECO's clock step, which hangs port registers on
+nets up to 60 um away. Commit da6ba5c adds a last ECO round that takes slow clock pins to their
+nearest net before one more hold repair; it ran on the run's saved round-2 database by the ECO
+stage's own per-step commands, and the final database that it gave signed off (excerpts in
+`runs/029-excerpts/signoff.txt` and `paths.txt`; the first sign-off in
+`signoff-two-rounds.txt`). A `make signoff` of da6ba5c from an empty build folder, which would
+run the three rounds in one invocation, has not been run. The pixel latency stays at 32 cycles
+with the curve tables in sixteen 256x64 banks in place of the withdrawn 256x128. Timing through
+the memories rests on their typical-only views at every corner, so those figures are estimates
+(doc/integration.rst, Estimates).
 
-**Release 1.0** is run 027's final database, from the flow of commit 2f611c0; the commit that records it is tagged `v1.0`.
-`signoff run --release` on it gave SIGNOFF PASS with 28 groups passed (the recorded figures
-within 2%); the verdict and the SHA-1 of each hand-off view are in
-`runs/027-excerpts/release.txt`. The views are not committed; `make views` writes them from the
-final database (doc/integration.rst, Hand-off). Commit bc89e0a later moved the ECO's port-register
-procedure into `flow/tmn/routed.tcl` with no change in behaviour (on run 027's databases the clock
-step and the check printed the same lines as in the run), so on a kept build `make` runs the ECO
-again.
-
-Run 027 (`runs/027-eco-check-and-second-round.rst`) is `make signoff NUM_CORES=12` in run 026's
-clone, brought to commit 2f611c0. The flow found every stage up to the detailed route up to
-date, since 2f611c0 changed only the timing ECO, and ran the ECO (two rounds), fill, the GDS,
-the project checks, the views and `signoff run --record` in 2 h 53 min. Those earlier stages
-are therefore run 026's: `make signoff` on a clean clone of 61e31d6, 4 h 20 min in one
-invocation (`runs/026-make-signoff-current-flow.rst`), SIGNOFF FAIL on one hold check at FF and
-six port registers, which 2f611c0 mended. A `make signoff` of the final flow from an empty build
-folder has not been run. The verdict and worst paths are excerpted in `runs/027-excerpts/`.
+**Release 1.0** is run 027's final database of the RTL frozen at f9fdff7, from the flow of commit
+2f611c0; the commit that records it is tagged `v1.0`. `signoff run --release` on it gave SIGNOFF
+PASS with 28 groups passed (the recorded figures within 2%); the verdict and the SHA-1 of each
+hand-off view are in `runs/027-excerpts/release.txt`. Run 029's database has had no `signoff run
+--release`, so no release carries the changed RTL yet. The views are not committed; `make views`
+writes them from the final database (doc/integration.rst, Hand-off).
 
 Figures below name the run and commit that produced them (runs are recorded in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel latency, fixed | at most 32 cycles, same for every pair | 32, spread 0 | bench, commit b692fcc; sign-off `goals`, run 027 |
-| throughput | 2 pixels a cycle, 1.99 Gpixel/s | 2.0 pixels a cycle, 2.12 Gpixel/s at 943 ps | bench `workload` and `bins`, commit b692fcc; sign-off `goals`, run 027 |
-| curve rewrite after `eof` | within the 8,192-cycle gap (plan: 7,000) | 4,391 cycles to the done interrupt | bench, commit b692fcc; sign-off `goals`, run 027 |
+| pixel latency, fixed | at most 32 cycles, same for every pair | 32, spread 0 | bench, commit b692fcc; sign-off `goals`, run 029 |
+| throughput | 2 pixels a cycle, 1.99 Gpixel/s | 2.0 pixels a cycle, 2.12 Gpixel/s at 943 ps | bench `workload` and `bins`, commit b692fcc; sign-off `goals`, run 029 |
+| curve rewrite after `eof` | within the 8,192-cycle gap (plan: 7,000) | 4,391 cycles to the done interrupt | bench, commit b692fcc; sign-off `goals`, run 029 |
 | memory initialization after reset | 600 cycles | 264 (specified), first STATUS read that sees it at 267 | bench `init`, commit b692fcc |
-| no 256x128 memory | none in netlist or GDS | none in the synthesized and final netlists and the GDS | `scripts/check_withdrawn.py` (`make project-checks`), run 027 |
-| core clock, setup at SS | 943 ps | met: +6.3 ps in the functional mode (`rst_n` into `u_engine.t[8]`), +5.44 ns in the shift mode; +96.7 ps at TT, +147.9 ps at FF | sign-off `slack`, run 027 |
-| hold | 8 ps uncertainty, every corner | met: +21.0 ps at SS, +13.6 ps at TT, +6.8 ps at FF in the functional mode; +3.4 ps at FF in the shift mode (run 026: -0.65 ps at FF at one endpoint) | sign-off `slack`, run 027 |
-| slew, capacitance, fanout | 320 ps, the Liberty's capacitance | met in both modes at every corner, worst slew 307.7 ps at SS | sign-off `electrical`, run 027 |
+| no 256x128 memory | none in netlist or GDS | none in the synthesized and final netlists and the GDS | `scripts/check_withdrawn.py` (`make project-checks`), run 029 |
+| core clock, setup at SS | 943 ps | met: +7.7 ps in the functional mode (`u_lane0.coef_win_copy[8]` into `u_lane0.coef[67]`), +5.45 ns in the shift mode; +94.9 ps at TT, +138.1 ps at FF | sign-off `slack`, run 029 |
+| hold | 8 ps uncertainty, every corner | met: +27.7 ps at SS, +16.3 ps at TT, +7.3 ps at FF in the functional mode; +1.4 ps at FF in the shift mode (`s_axil_wdata[0]`) | sign-off `slack`, run 029 |
+| slew, capacitance, fanout | 320 ps, the Liberty's capacitance | met in both modes at every corner, worst slew 286.6 ps at SS | sign-off `electrical`, run 029 |
 | configuration clock | 1,887 ps | 1,886 ps, generated from the core clock | `constraints/tmn_func.sdc` |
-| outline at 52%, 3.5:1 (locked) | goal `die_area_um2` at most 66,289 um2, fixed at RTL freeze | die 479.52 x 138.24 um = 66,288.8 um2, core 475.200 x 133.92 um (3.55:1), from 33,092 um2 synthesized | sign-off `goals`, run 027; `make core-size`, run 011 |
-| utilization | 52% at the start | 57.5% after routing (the halves differ by 5.3 points) | `scripts/utilization.tcl`, run 027 |
-| SLVT share | at most 35% of cells | 11.7% of 160,098 logic cells after routing | `scripts/slvt_share.tcl`, run 027 |
-| routing | no overflow, no violation | no overflow at global route (1,359,514 um, run 026); 0 violations after the detailed route's seventh iteration (run 026) and after each ECO route's last (run 027); sign-off `routing` passes on 160,987 nets | router logs, runs 026 and 027; sign-off `routing`, run 027 |
-| static IR drop | 2% per rail | 1.30% on VDD and 1.25% on VSS at the worst pin | sign-off `ir`, run 027 |
-| power | | 239.6 mW at TT on the bench workload, with the memories' stated power | sign-off `power`, run 027 |
-| cells | at most 1.5 times the limits' 100,000 planned cells, that is 150,000 by sign-off's count (buffers and ties aside); the statement of work estimates about 50,000 | 135,863 by sign-off's count, 154,204 synthesized, about three times the statement of work's estimate; sign-off `size` passes | sign-off `size` on run 029's synthesized netlist (`--only size`), commit bbf486e |
-| scan shift through every chain | 8 chains | 8 chains of 2,679 or 2,680 flops shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 027 |
-| no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 027 |
-| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | met: port registers within 37.4 ps of the mean at SS (`u_regs.event_previous[0]`), 35.4 at TT, 33.6 at FF; clock slew 47.3 ps at TT. Routed tree (`scripts/clock_report.tcl`, with the derates): registers 394.8 to 498.1 ps at SS (skew 103.3 ps) and 95.2 ps of skew at FF, memories 53.4 ps before the register mean at SS (run 015: skew 189.5 ps) | sign-off `clocks`, `scripts/clock_report.tcl`, run 027 |
+| outline at 52%, 3.5:1 (locked) | goal `die_area_um2` at most 66,289 um2, fixed at RTL freeze | die 479.52 x 138.24 um = 66,288.8 um2, core 475.200 x 133.92 um (3.55:1), from 33,119 um2 synthesized | sign-off `goals`, run 029; `make core-size`, run 011 |
+| utilization | 52% at the start | 57.4% after routing (the halves differ by 4.5 points) | `scripts/utilization.tcl`, run 029 |
+| SLVT share | at most 35% of cells | 12.3% of 158,786 standard cells after routing | `scripts/slvt_share.tcl`, run 029 |
+| routing | no overflow, no violation | no overflow at global route (1,358,666 um); 0 violations after the detailed route's eighth iteration and after each ECO route's last; sign-off `routing` passes on 159,684 nets | router logs and sign-off `routing`, run 029 |
+| static IR drop | 2% per rail | 1.31% on VDD and 1.18% on VSS at the worst pin | sign-off `ir`, run 029 |
+| power | | 239.5 mW at TT on the bench workload, with the memories' stated power | sign-off `power`, run 029 |
+| cells | at most 1.5 times the limits' 100,000 planned cells, that is 150,000 by sign-off's count (buffers and ties aside); the statement of work estimates about 50,000 | 135,863 by sign-off's count, 154,204 synthesized, about three times the statement of work's estimate; sign-off `size` passes | sign-off `size`, run 029 (commit bbf486e) |
+| scan shift through every chain | 8 chains | 8 chains shift 64 bits without error | `scripts/scan_shift_sim.sh`, run 029 |
+| no unknown control output after reset | four-state simulation | none unknown in 800 cycles after reset | `scripts/four_state_sim.sh`, run 029 |
+| clock tree | sign-off `clocks`: port registers within 5% of the mean, clock slew at most 60 ps at TT | met: port registers within 44.2 ps of the mean at SS (`pair_eol`, limit 47.15), 40.1 at TT, 37.7 at FF; clock slew 50.4 ps at TT. Routed tree (`scripts/clock_report.tcl`, with the derates): registers 376.3 to 496.5 ps at SS (skew 120.2 ps) and 96.1 ps of skew at FF, memories 49.0 ps before the register mean at SS | sign-off `clocks`, `scripts/clock_report.tcl`, run 029 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage and mutants pass (720 of 722 lines, 285 of 288 branches; 30 of 30 and 20 of 20 mutants) | sign-off `coverage`, `mutants`, commit b692fcc |
-| DRC, LVS | clean | both pass (LVS traces the metal and vias to the cells' pins, the kit having no LVS deck; the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and the markers in rules that stock blocks break too are not judged) | sign-off `drc`, `lvs`, run 027 |
-| hand-off views | every view read back; the Liberty models within the stated tolerance of the block's own timing | all read back; models within 3.98 ps over 60 figures a corner (early clock-to-output within 32.91 ps, tolerance 40) | `make views`, run 027 |
+| DRC, LVS | clean | both pass (LVS traces the metal and vias to the cells' pins, the kit having no LVS deck; the DRC deck ran on 135 of the die's 672 windows, drawn by the tool, and the markers in rules that stock blocks break too are not judged) | sign-off `drc`, `lvs`, run 029 |
+| hand-off views | every view read back; the Liberty models within the stated tolerance of the block's own timing | all read back; models within 2.39 ps over 60 figures a corner (early clock-to-output within 33.46 ps, tolerance 40) | `make views`, run 029 |
 
-What is closed on the changed RTL: the function (specification, model, RTL, and the bench
-passing all twelve runs with coverage and mutants, commit b692fcc), synthesis with sign-off's
-`size`, placement, the tree, global routing with no overflow and detailed routing with no
-violation (run 029). What is closed
-for release 1.0 (run 027, RTL f9fdff7): the locked outline at its goal, the floorplan with its
-checks, the power grid (static IR drop under 2% on both rails), scan swap, stitch and shift on
-the final netlist, detailed routing with no router violation, the clock tree within sign-off's
-limits, the timing ECO as a stage of `make final` that converged in two rounds, timing at every
-corner in both modes, the GDS, every sign-off check, the project's own checks and the hand-off
-views (`make views`, read back by the tools that take them, doc/integration.rst, Hand-off). The
-memory plan (doc/memory_plan.rst) is generated from run 027's final netlist and DEF. The timing
-ECO is a stage of `make final` and runs in every layout; no other ECO or metal-change script
-exists in the tree.
+What is closed on the current RTL (bbf486e, run 029): the function (specification, model,
+RTL, and the bench passing all twelve runs with coverage and mutants, commit b692fcc), the locked
+outline at its goal, the floorplan with its checks, the power grid (static IR drop under 2% on
+both rails), scan swap, stitch and shift on the final netlist, global routing with no overflow,
+detailed routing with no router violation, the clock tree within sign-off's limits, the timing
+ECO as a stage of `make final` (three rounds in this run), timing at every corner in both modes,
+the GDS, every sign-off check, the project's own checks and the hand-off views (`make views`,
+read back by the tools that take them, doc/integration.rst, Hand-off). The memory plan
+(doc/memory_plan.rst) is generated from run 029's final netlist and DEF. The timing ECO is a
+stage of `make final` and runs in every layout; no other ECO or metal-change script exists in
+the tree.
 
 CI aims at 20 minutes. Clean clones with an empty HOME, step times in min:s:
 
@@ -117,28 +112,26 @@ heavier runs CI took 20 to 44 minutes. A clean clone of 7d467d9 passed in 20 min
 
 What is open (nothing is pending in `signoff/pending`; details in the run records):
 
-- Sign-off of the changed RTL (696b486, bbf486e). Run 029, `make signoff NUM_CORES=12` from an
-  empty build folder on bbf486e, routed clean, and its timing ECO's first round ended with
-  setup -0.7 ps at SS, hold -4.3 ps at FF and 7 port registers beyond sign-off's limit, and its
-  second round (146 hold buffers, 31 clock moves, route clean) ended with setup +8.6 ps and
-  hold +7.9 ps at SS but hold -8.2 ps at FF and 12 clock pins over 60 ps of slew at SS, in the
-  flow's reading. The final report and GDS were running when this was written; the project
-  checks, the views and sign-off have not run. Its record is
-  `runs/029-histogram-clear-and-update-edge.rst`. Run 028, the first layout of 696b486, was
-  lost with its machine during the detailed route (`runs/028-histogram-clear-unfinished.rst`).
-  A layout repeats exactly only in the same folder at the same thread count: a synthesis of one
+- A `make signoff` of commit da6ba5c from an empty build folder has not been run. Run 029's
+  stages up to the ECO's second round ran in one such invocation on bbf486e; its last ECO round
+  (da6ba5c) ran on the saved round-2 database by the stage's own per-step commands, so the
+  signed-off database is what `make` gives only if the folder and thread count are the same. A
+  layout repeats exactly only in the same folder at the same thread count: a synthesis of one
   commit in another clone gives the same cells but another order of cells and nets in the
   netlist (Yosys keeps each cell's source path), and every stage after it then differs.
-- The ECO adds about a thousand hold buffers (978 in run 027, in two rounds), against the tens
+- No `signoff run --release` has been made on run 029's database, so release 1.0 (run 027) is
+  still the only release, and it carries the RTL before 696b486 and bbf486e.
+- Margins in run 029's sign-off are thin in three places: the port registers at SS (44.2 ps
+  against 47.15, `pair_eol`), hold at FF in the shift mode (+1.4 ps) and setup at SS (+7.7 ps).
+- The ECO adds about a thousand hold buffers (956 in run 029's three rounds, 978 in run 027's two), against the tens
   to a few hundred that a routed-database ECO should need. The repair after global routing
   stops at its bound of 2% of the instances (6,098 buffers), and `rst_n`'s repeater trunk is
   held out of hold repair in the ECO only, not after global routing.
 - The ECO's clock step moves port registers on the flow's derated arrivals, which read about 7%
-  later than sign-off's, so its second round moved 11 registers that sign-off held inside the
-  limit. The tree builder's own port-register set leaves out the scan chains' ends, which the
+  later than sign-off's (run 027's second round moved 11 registers that sign-off held inside the
+  limit), and onto nets up to 60 um away, whose new wires it judges on placement estimates; in
+  run 029 that left the clock slew and hold misses that the last round mended. The tree builder's own port-register set leaves out the scan chains' ends, which the
   clock step then corrects.
-- Setup has 6.3 ps to spare at SS; `rst_n`'s input path limits it (a 380 ps budget across the
-  475 um strip, 11 repeaters in series).
 - Detailed routing peaks at about 48 GB whatever its thread count (run 026: 48.97 GB at 12
   threads; each ECO route 47.7 GB), on a 47 GB machine with 64 GB of swap added by hand;
   nothing large runs beside it.
