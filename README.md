@@ -84,13 +84,13 @@ the tree.
 
 CI aims at 20 minutes. Clean clones with an empty HOME, step times in min:s:
 
-| step | 91da8bf | c5861bc | 1440504 | a7e9176 | ad4f1ab | ae3c883 | 84a15f4 | 61e31d6 | 7d467d9 | 321cc0f |
-|---|---|---|---|---|---|---|---|---|---|---|
-| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 | 8:24 | 6:25 | 5:21 | 4:40 | 3:12 | 6:25 | 4:24 |
-| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 | 13:55 | 9:06 | 7:26 | 6:43 | 4:50 | 9:31 | 6:12 |
-| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 | 11:37 | 7:45 | 6:06 | 6:11 | 4:24 | 7:37 | 6:07 |
-| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 | 5:02 | 3:34 | 3:04 | 3:14 | 1:47 | 3:13 | 2:15 |
-| whole run | 43:49 | 41:33 | 30:35 | 30:34 | 20:26 | 16:36 | 16:09 | 11:03 | 20:21 | 14:37 |
+| step | 91da8bf | c5861bc | 1440504 | a7e9176 | ad4f1ab | ae3c883 | 84a15f4 | 61e31d6 | 7d467d9 | 321cc0f | 96c528a |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| function half (tables, model, bench, coverage, mutants), beside the flow half | 7:54 | 8:58 | 8:17 | 8:24 | 6:25 | 5:21 | 4:40 | 3:12 | 6:25 | 4:24 | 4:32 |
+| synthesis (ABC alone, one thread, about 10:00) | 14:39 | 14:50 | 13:52 | 13:55 | 9:06 | 7:26 | 6:43 | 4:50 | 9:31 | 6:12 | 6:01 |
+| floorplan to global placement, with the scan stitch | 22:15 | 20:44 | 11:03 | 11:37 | 7:45 | 6:06 | 6:11 | 4:24 | 7:37 | 6:07 | 5:51 |
+| floorplan check, `signoff run --early`, memory plan | 5:24 | 4:46 | 5:36 | 5:02 | 3:34 | 3:04 | 3:14 | 1:47 | 3:13 | 2:15 | 2:23 |
+| whole run | 43:49 | 41:33 | 30:35 | 30:34 | 20:26 | 16:36 | 16:09 | 11:03 | 20:21 | 14:37 | 14:16 |
 
 A clean clone of 9784217 with an empty HOME passed `.ci/run` in 29 min 40 s, beside a tree trial
 at eight threads, one of a7e9176 in 30 min 34 s, beside two runs at four threads each, one of
@@ -108,7 +108,7 @@ step (7 to 15 minutes, ABC on one thread); a change of its settings would change
 every layout run starts from, so it is left as it is. The 20-minute aim was met at
 ae3c883 (16 min 36 s) and 84a15f4 (16 min 9 s), each beside the ECO's repair steps, and at
 61e31d6 (11 min 3 s) beside a layout run; beside
-heavier runs CI took 20 to 44 minutes. A clean clone of 7d467d9 passed in 20 min 21 s beside run 028's tree and global route, and one of 321cc0f in 14 min 37 s beside run 029's second ECO round.
+heavier runs CI took 20 to 44 minutes. A clean clone of 7d467d9 passed in 20 min 21 s beside run 028's tree and global route, one of 321cc0f in 14 min 37 s beside run 029's second ECO round, and one of 96c528a in 14 min 16 s with no layout run beside it.
 
 What is open (nothing is pending in `signoff/pending`; details in the run records):
 
