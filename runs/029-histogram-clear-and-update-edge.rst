@@ -6,7 +6,7 @@ build folder. Against the frozen RTL of run 027 (f9fdff7) it carries two changes
 clear reaches its bank one edge after the read (696b486), and a CTRL write with update accepted
 at the ``clk_cfg`` edge of a copy is taken at the next ``sof`` (bbf486e). The flow is that of
 run 027 up to the ECO's second round; the ECO's last round comes from commit da6ba5c (below).
-The run started at 15:07 and signed off at 02:10 the next day, after a pause between sessions.
+The run started at 15:07 and signed off at 02:10 the next day, after a stop of 40 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +104,8 @@ pins stay over 60 ps of slew at SS (sign-off judges clock slew at TT).
 Sign-off after two rounds
 -------------------------
 
-The run's ``make signoff`` stopped at the end of the earlier session, during the final report.
-In the next session the run was resumed in the same clone and build folder: the flow's ``finish``
+The run's ``make signoff`` was stopped at 20:47, during the final report. It was resumed at 21:27
+in the same clone and build folder: the flow's ``finish``
 target (fill was done; the final report and the GDS ran again, 21:27 to 21:40), ``make
 project-checks``, ``make views`` and ``signoff run --record -j 12`` (to 22:58). The clone was at
 321cc0f, whose changes against bbf486e are documents, run records and a bench test, none of which

@@ -13,8 +13,8 @@ in place of the withdrawn 256x128 shape, with no added latency.
 The picture is the routed layout of run 029 (the flow's own final image, `make pictures
 RUN=029`; memories along the south and north edges, lane 0 west, lane 1 east); its routing
 figures are excerpted in `runs/029-excerpts/global-route.txt` (the global route and the repair
-on its parasitics) and `runs/029-excerpts/routing.txt` (the detailed route and the ECO's first
-route).
+on its parasitics) and `runs/029-excerpts/routing.txt` (the detailed route and the ECO's
+route in each of its three rounds).
 
 **Status: the current RTL (commit bbf486e) is signed off: SIGNOFF PASS in run 029, in both
 modes at every corner, with the project's own checks passing and the views read back.** Against
